@@ -1,0 +1,369 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst : cd_tracker design specification
+.. ---------------------------------------------------------------------------
+
+=========================================
+cd_tracker residual-dispersion estimator
+=========================================
+
+1 Design
+========
+
+cd_tracker measures the residual chromatic dispersion left by the bulk
+dispersion filter of the coherent receiver and steers that filter. On request
+it takes one 512-sample block per polarization from the filter's output,
+transforms it to the frequency domain, and evaluates the constant-modulus
+cost of the block after three trial corrections: one register-set offset below
+the current setting, the setting itself, and one offset above. The gradient
+and curvature of the three costs, averaged over 1 to 64 blocks, give a clamped
+Newton step. The block then writes the filter's 1,024-coefficient table for the
+new 20-bit setting and commits it on a valid/acknowledge port.
+
+The block is one flat ASAP7 level, ``cd_tracker``, timed at 888.8 ps
+(1.125 GHz) at the SS corner (0.63 V, 100 C) with hold also at FF. It holds ten
+SRAM macros and about 49,000 placed cells. The ports, registers and protocols
+are given in the cd_tracker interface specification. The reference model
+(``model/cd_tracker_model.py``) is bit-exact at the ports and status
+registers and is the final word on every number below.
+
+2 Units and data flow
+=====================
+
+The units below are one module each. Wrappers stand between the logic and every
+macro, clock gate and synchronizer.
+
+===================== ====================================================================
+Unit                  Function
+===================== ====================================================================
+tap_ingest            Block request, beat handshake, sign extension, 8 row writes a beat
+bank_memory (x8)      fakeregfile_128x64 with its address, read and write registers
+permutation_network   Read crossbar from 8 banks to the butterflies, write crossbar back
+butterfly (x4)        Radix-2 butterfly with a 14x12 complex multiplier on each input
+stage_sequencer       Block sequence, pass and stage control, bank mapping, addresses
+coefficient_generator Eight lookup lanes with quarter-wave tables and interpolation
+chirp_accumulator     Quadratic phase for four consecutive frequencies per accumulator
+coefficient_port      Filter coefficient table write, four coefficients per cycle
+cost_lane (x8)        Constant-modulus error, overlap mask, 40-bit saturating sum
+loop_filter           Gradient, curvature, history, step division, clamp, setting port
+history_memory (x2)   fakeram7_64x28 for the gradient and the curvature history
+ring_node             Register ring node and register file on clk_ring
+config_sync           Snapshot of the register file from clk_ring to clk_core
+status_sync           Status transfer from clk_core to clk_ring
+clock_gate            Library clock gate; reset and scan enable force it open
+sync_cell             Two-flop synchronizer
+reset_sync            Reset synchronizer
+===================== ====================================================================
+
+The number of butterflies is the parameter ``BUTTERFLIES`` (4 or 2) of the top
+level. All cycle counts below are for 4.
+
+3 Number formats
+================
+
+The formats below are used throughout. Complex values are packed with the real
+part in the low half.
+
+========================= ========= =================================================
+Quantity                  Bits      Format
+========================= ========= =================================================
+Tap sample                8         Two's complement, I and Q per polarization
+Data word                 2 x 14    Two's complement, {Q, I}; input sample x 32
+Coefficient               2 x 12    Two's complement, {Q, I}; unity is 2047 / 2048
+Phase word                28        Unsigned, one turn is 2^28
+Cost lane sample          2 x 9     Top 9 bits of I and Q (arithmetic shift by 5)
+Cost                      40        Unsigned, saturating at 2^40 - 1
+History word              28        Two's complement, gradient or curvature / 2^8
+Running sum               34        Two's complement
+Setting accumulator       26        Two's complement, 20 integer and 6 fraction bits
+Setting                   20        Two's complement
+========================= ========= =================================================
+
+Rounding is round half to even, written rhe(x, n) for x / 2^n, after every
+multiply, every stage scaling, the lookup's interpolation and the cost scaling.
+Saturation to n bits clamps to [-2^(n-1), 2^(n-1) - 1].
+
+4 Transforms
+============
+
+4.1 Forward transform
+---------------------
+
+The 512 input words of one polarization, x[n] = 32 s[n], are transformed in
+place by a radix-2 decimation-in-time transform that takes natural order and
+leaves the spectrum in bit-reversed order, so that the word at position P holds
+bin bitrev9(P). Stage s (0 to 8) pairs positions i and i + h, where h = 256 / 2^s
+and bit log2(h) of i is 0. The twiddle of the pair is W^m with
+
+    m = bitrev_s(i >> (log2(h) + 1)) x h,     W = exp(-j 2 pi / 512)
+
+where bitrev_s reverses s bits (bitrev_0 is 0).
+
+4.2 Inverse transforms
+----------------------
+
+Each inverse transform takes the bit-reversed spectrum and returns natural
+order. Stage s (0 to 8) pairs positions i and i + h, where h = 2^s, with the
+twiddle W^-m, m = (i mod h) x 256 / h. Stage 0 reads the captured spectrum and
+writes the working copy; stages 1 to 8 work in place on the working copy.
+
+In stage 0 every twiddle is 1, so both multipliers apply a chirp instead. The
+pair at positions 2q and 2q + 1 holds bins f = bitrev9(2q) and f + 256. The
+chirp of bin f for a trial offset d (in setting units) is c(P) with
+
+    P = (16 d f'^2) mod 2^28,     f' = f for f < 256, else f - 512
+
+The three inverse transforms use d = -offset (below), d = +offset (above) and
+no chirp (at the current setting, both multipliers bypassed), in that order.
+
+4.3 Butterfly arithmetic
+------------------------
+
+A butterfly multiplies each input by its coefficient or bypasses the multiplier,
+then forms the sum and difference and applies the stage scaling:
+
+    p = sat14(rhe(x_re c_re - x_im c_im, 11)) + j sat14(rhe(x_re c_im + x_im c_re, 11))
+    top = sat14(rhe(p_a + p_b, k)),   bottom = sat14(rhe(p_a - p_b, k))
+
+The real and imaginary parts are rounded and saturated apart. A twiddle with
+m = 0 and the input a of every twiddled stage bypass the multiplier. The stage
+scaling k is 1 in forward stages 0 to 4 and in inverse stages 0 to 3, and 0
+elsewhere, so that a block passes a forward and an inverse transform with unity
+gain. A full-scale tone saturates; a block of the filter's output at the
+nominal level does not.
+
+5 Coefficient lookup
+====================
+
+Twiddles, chirps and the filter's coefficients all come from one lookup,
+c(P) = exp(-j 2 pi P / 2^28), in eight identical lanes. The phase word is split
+into the quadrant q = P[27:26], the table index i = P[25:18] and the fraction
+u = P[17:6]; P[5:0] is not used. Each lane holds two 256-entry tables,
+
+    C[i] = floor(32752 cos(2 pi i / 1024) + 1/2),   S[i] = floor(32752 sin(2 pi i / 1024) + 1/2)
+
+and interpolates to first order, cos(a + e) = cos a - e sin a:
+
+    e   = (u x 6434) >> 16                       (radians x 2^16)
+    c16 = C[i] - rhe(e S[i], 16),   s16 = S[i] + rhe(e C[i], 16)
+    c12 = min(rhe(c16, 4), 2047),    s12 = min(rhe(s16, 4), 2047)
+
+The quadrant rotates (c12, s12) to (c12, s12), (-s12, c12), (-c12, -s12) or
+(s12, -c12) for q = 0 to 3, giving (cos, sin) of the phase, and the coefficient
+is {Q, I} = {-sin, cos}. Twiddles fall on table entries (u = 0). The
+interpolation error before the last rounding is under 0.04 LSB of the 12-bit
+result at every phase, which the model's accuracy test shows over every table
+interval.
+
+6 Bank mapping and pass schedule
+================================
+
+6.1 Rows and banks
+------------------
+
+A row holds two words of one polarization, at positions 2r and 2r + 1 (word 0
+in bits 27:0, word 1 in bits 55:28; bits 63:56 are written as 0). Polarization
+p (0 for X, 1 for Y) has rows r = 0 to 255. The bank of a row is a linear
+function over GF(2) of the bits of r and p,
+
+    bank(p, r) = p.100 + r0.001 + r1.010 + r2.100 + r3.011 + r4.101 + r5.110 + r6.111 + r7.001
+
+and its address in the bank is {half, p, r[7:3]}, where half is 0 for the
+captured block and its spectrum and 1 for the working copy. For fixed p and
+r[7:3], r[2:0] maps one to one onto the eight banks, so the mapping is a
+bijection.
+
+6.2 Access patterns
+-------------------
+
+Every cycle of a pass reads four rows and, nine cycles later, writes the same
+four rows. The four rows are base + span(D, E) for two row bits D and E, so
+their banks are bank(base) + span(bank(D), bank(E)), which are four distinct
+banks exactly when bank(D) and bank(E) are non-zero and differ. The table below
+gives D and E for every stage; each pair passes that test. A beat of ingest
+writes the rows 4b to 4b + 3 of both polarizations, whose banks are
+bank(4b) + span(001, 010, 100), all eight. No bank port therefore takes two
+accesses in one cycle. The read and write ports of a bank are separate, and the
+testbench's assertions check that each port sees at most one request a cycle.
+
+The table below gives the row bits of each stage.
+
+=================== =========== ==================== ================
+Transform           Stage       Row bits             Bank images
+=================== =========== ==================== ================
+Forward             0           D = r7, E = r1       001, 010
+Forward             1 to 6      D = r(7-s), E = r0   non-zero, not 001
+Forward             7           D = r0, E = r1       001, 010
+Forward             8           E0 = r0, E1 = r1     001, 010
+Inverse             0           E0 = r7, E1 = r6     001, 111
+Inverse             1           D = r0, E = r1       001, 010
+Inverse             2 to 7      D = r(s-1), E = r0   non-zero, not 001
+Inverse             8           D = r7, E = r1       001, 010
+=================== =========== ==================== ================
+
+In a stage with D, the lower rows A = base and B = base + E pair with A + D and
+B + D; butterflies 0 and 1 take word 0 and word 1 of A and A + D, and
+butterflies 2 and 3 those of B and B + D. In the stages with E0 and E1
+(h = 1), butterfly j takes both words of row base + j0 E0 + j1 E1, where j0 and
+j1 are the bits of j. The base of quad t (0 to 63) places the bits of t, lowest
+first, into the six row bits that D and E leave free. In inverse stage 0 the
+bits of t go to r5 down to r0 instead, so that quad t holds bins 4t to 4t + 3
+and 4t + 256 to 4t + 259, and butterfly j takes bins 4t + j and 4t + j + 256.
+
+With two butterflies, quad t takes two cycles: rows A and A + D (or the first
+two rows of an E0, E1 quad) in the first and the others in the second.
+
+6.3 Pass schedule
+-----------------
+
+A pass is one stage of one polarization, 64 cycles. Stages alternate
+polarizations, X then Y, so a row written by one pass is read by the next pass
+of its polarization at least 55 cycles after its write, and no pass waits for a
+drain. The last stage of each inverse transform sends its eight outputs to the
+cost lanes instead of the banks.
+
+7 Cost
+======
+
+The outputs y[n] of an inverse transform are reduced to 9 bits per part,
+y9 = y >> 5, and each word with overlap <= n < 512 - overlap contributes
+
+    (y9_re^2 + y9_im^2 - radius)^2
+
+Both polarizations add into one cost, which saturates at 2^40 - 1. Eight lanes
+each keep a 40-bit saturating sum, and the three costs are the saturated sums of
+their lanes. The terms are non-negative, so the result does not depend on which
+lane takes which word.
+
+8 Loop law
+==========
+
+8.1 Gradient and curvature
+--------------------------
+
+With the costs below, at and above the setting (Cb, Ca, Cu), each block gives
+
+    G = sat28(rhe(Cu - Cb, 8)),    K = sat28(rhe(Cu - 2 Ca + Cb, 8))
+
+which are written to the history macros at the write pointer w, which then
+advances modulo 64. The running sums SG and SK cover the last L entries. When
+the fill count has reached L, the entry at (w - L) mod 64 is subtracted first;
+at L = 64 this is the entry about to be overwritten, so it is read in the cycle
+before the write.
+
+8.2 Step
+--------
+
+The step, in 1/64 setting units, is
+
+    step = -sign(SG) x min(round(offset |SG| 32 / (L SK)), 64 limit)
+
+where round is floor(x + 1/2) and limit is the STEP_LIMIT register. The step is
+0 when SG is 0. When SK is zero or negative the curvature cannot be trusted and
+the step is the full limit against the sign of SG. The factor 1/L is the loop
+gain: without it the averaged gradient of stale settings makes the loop
+oscillate for L of 5 and more.
+
+8.3 Setting
+-----------
+
+The setting accumulator adds the step and saturates at -2^25 and 2^25 - 64. The
+setting is rhe(accumulator, 6). The six fraction bits let errors below one unit
+per block accumulate, so that slow drift and small errors at large L are
+corrected.
+
+8.4 History restart
+-------------------
+
+The fill count and the running sums are cleared after a core reset and at the
+start of a block whose AVERAGING, OFFSET, RADIUS or OVERLAP differs from the
+previous block's. After a core reset both history macros are also written with
+zeros. An entry is counted only once it has been written after the restart.
+
+9 Block sequence and cycle budget
+=================================
+
+The block runs the steps below once per block. R is the filter's request
+latency and W its acknowledge latency, at most 32 and 256 cycles.
+
+============================================ ================
+Step                                         Cycles
+============================================ ================
+Request and 64 beats of ingest               64 + R
+Forward transform, 9 stages x 2 x 64         1,152
+Inverse transform, offset below              1,152
+Inverse transform, offset above              1,152
+Inverse transform, current setting           1,152
+Pipeline waits and cost reduction            at most 24
+Loop update, including the division          at most 64
+Coefficient table write, 256 rows            256 + 8
+Setting valid to acknowledge                 W
+============================================ ================
+
+The sum is at most 5,024 + R + W, 5,312 at the maxima, against the limit of
+6,000 cycles between successive requests. With BUTTERFLIES = 2 each transform
+takes 2,304 cycles and the block about 9,900.
+
+10 Pipeline and unit timing
+===========================
+
+10.1 Butterfly pass
+-------------------
+
+The pass pipeline below takes 9 cycles from the read address register to the
+write edge, within the 10 cycles after which the next stage may start.
+
+===== ====================================================================
+Cycle Stage
+===== ====================================================================
+0     Read address register beside the bank drives the macro
+1     Bank read (218 ps, typical-only view), read register beside the bank
+2     Network read select, input register at the butterfly
+3, 4  Complex multiplies in two stages
+5     Product rounding, sum and difference
+6     Stage scaling, rounding, saturation, output register
+7     Network write select, write register beside the bank
+8     Write data, address and mask at the bank pins, captured at the edge
+===== ====================================================================
+
+10.2 Unit latencies
+-------------------
+
+The units below are pipelines with fixed latencies, counted in clock edges from
+the cycle in which an input is presented to the cycle in which its result is
+seen at the output.
+
+======================= ======= ==================================================
+Unit                    Latency Behaviour
+======================= ======= ==================================================
+butterfly               5       Inputs registered on entry, outputs registered
+coefficient_generator   4       Phase words in, coefficients out, all lanes alike
+chirp_accumulator       1       Phases for index t after t advance cycles
+cost_lane               4       A word's term is in the total 4 cycles later
+history_memory          1       Read data in the cycle after the read
+======================= ======= ==================================================
+
+11 Clocks, resets and modes
+===========================
+
+The two clocks, clk_core (888.8 ps) and clk_ring (10 ns), are asynchronous.
+The register file crosses to the core as a snapshot: the ring side loads
+holding registers from the register file when it raises its request, and the
+core loads its shadow from them once the request has passed two synchronizer
+flops. The core copies the shadow to its working registers in one cycle at the
+start of each block. Status crosses the other way after each commit in the same
+way. A reset clears only the request and acknowledge flags of a crossing. The
+holding registers are loaded only when a request is raised, are never reset,
+and their clock gates are not opened by the reset, so a reset on either side
+cannot change data that the other side is about to capture.
+
+Both resets are asserted at the pins asynchronously and used synchronously
+behind two-flop synchronizers, because the library's scan flops have no
+asynchronous reset. A domain is in reset while its synchronized reset is high,
+and no port of it accepts a transfer then. Every clock gate is opened by its
+domain's synchronized reset, so every gated register sees the reset.
+
+In mode func scan_en is 0. In mode shift scan_en is 1 and both clocks run at
+100 MHz from the tester, in phase. Twelve mux-D scan chains of SDFH flops, with
+lengths within 5%, are stitched after placement, with a lockup latch wherever a
+chain passes from one clock to the other. Clock gates take scan_en as their
+test enable.

@@ -1,0 +1,27 @@
+// ----------------------------------------------------------------------------
+// fakeram7_64x28.sv : behavioural model of the 64x28 single-port SRAM
+// ----------------------------------------------------------------------------
+
+module fakeram7_64x28 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [5:0]  addr_in,
+    input  logic [27:0] wd_in,
+    output logic [27:0] rd_out
+);
+
+    logic [27:0] mem [0:63];
+
+    // One access per edge; a write leaves the read data unchanged
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end else begin
+                rd_out <= mem[addr_in];
+            end
+        end
+    end
+
+endmodule

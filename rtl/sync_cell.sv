@@ -1,0 +1,21 @@
+// ----------------------------------------------------------------------------
+// sync_cell.sv : two-flop synchronizer for one level signal
+// ----------------------------------------------------------------------------
+
+module sync_cell (
+    input  logic clk,
+    input  logic d,
+    output logic q
+);
+
+    logic stage_0;
+    logic stage_1;
+
+    always_ff @(posedge clk) begin
+        stage_0 <= d;
+        stage_1 <= stage_0;
+    end
+
+    assign q = stage_1;
+
+endmodule
