@@ -150,9 +150,10 @@ and interpolates to first order, cos(a + e) = cos a - e sin a:
 The quadrant rotates (c12, s12) to (c12, s12), (-s12, c12), (-c12, -s12) or
 (s12, -c12) for q = 0 to 3, giving (cos, sin) of the phase, and the coefficient
 is {Q, I} = {-sin, cos}. Twiddles fall on table entries (u = 0). The
-interpolation error before the last rounding is under 0.04 LSB of the 12-bit
-result at every phase, which the model's accuracy test shows over every table
-interval.
+first-order step alone leaves at most 0.039 LSB of the 12-bit result; with the
+rounding of the tables and products the error before the last rounding is under
+0.11 LSB, and under 0.61 LSB after it, at every phase. The model's accuracy
+check measures both over every table interval.
 
 6 Bank mapping and pass schedule
 ================================
@@ -301,7 +302,10 @@ Setting valid to acknowledge                 W
 
 The sum is at most 5,024 + R + W, 5,312 at the maxima, against the limit of
 6,000 cycles between successive requests. With BUTTERFLIES = 2 each transform
-takes 2,304 cycles and the block about 9,900.
+takes 2,304 cycles and the block about 9,900. Both values are synthesized at
+the first synthesis, and the one whose projected placed count lies nearer
+49,000 cells is kept. Only if that is 2 does the accepted figure of about
+11,000 cycles replace the limit of 6,000.
 
 10 Pipeline and unit timing
 ===========================
@@ -354,13 +358,17 @@ start of each block. Status crosses the other way after each commit in the same
 way. A reset clears only the request and acknowledge flags of a crossing. The
 holding registers are loaded only when a request is raised, are never reset,
 and their clock gates are not opened by the reset, so a reset on either side
-cannot change data that the other side is about to capture.
+cannot change data that the other side is about to capture. A side raises a new
+request only once the acknowledge of the previous one has fallen, so after a
+core reset no status is sent before the ring has finished a transfer that the
+reset cut short.
 
 Both resets are asserted at the pins asynchronously and used synchronously
 behind two-flop synchronizers, because the library's scan flops have no
 asynchronous reset. A domain is in reset while its synchronized reset is high,
-and no port of it accepts a transfer then. Every clock gate is opened by its
-domain's synchronized reset, so every gated register sees the reset.
+and no port of it accepts a transfer then. Every clock gate but those of the
+holding registers is opened by its domain's synchronized reset, so every gated
+register with a reset sees it.
 
 In mode func scan_en is 0. In mode shift scan_en is 1 and both clocks run at
 100 MHz from the tester, in phase. Twelve mux-D scan chains of SDFH flops, with

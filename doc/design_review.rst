@@ -1,0 +1,290 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : cd_tracker plan review and its outcome
+.. ---------------------------------------------------------------------------
+
+==========================
+cd_tracker design review
+==========================
+
+1 Review
+========
+
+The architecture plan of cd_tracker, the residual-dispersion estimator that
+steers the bulk dispersion filter, was reviewed against the block's
+requirements before design work began. The reviewers had no part in the plan
+and worked from the requirements and the plan alone. Each finding is a fault
+shown by a concrete case worked through the plan, with its budgets recomputed:
+area and pin counts, timing across boundaries and corners, the clock, reset and
+power plans, and the design's own hazards. Every fix now stands in the
+cd_tracker design specification, the cd_tracker interface specification or the
+block's locked limits, which replace the plan wherever they differ. A later
+change of the architecture is reviewed in the same way and added here.
+
+Each finding names the test or run that covers it. The model checks
+(``check_loop.py`` and ``check_lookup.py``) have been run, and their results
+are in section 5. The testbench runs, the synthesis records in runs/ and the
+sign-off checks named below are still to be run.
+
+2 Findings
+==========
+
+The table below lists the findings of the plan review in their original
+numbering.
+
+====  ========  ==========================================  ==========================================  ==================================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==================================
+R1    Serious   A full Newton step every block, from        The step carries the loop gain 1/L, which   ``check_loop.py``, settling from
+                running sums of gradients measured at       brings the largest root to 0.854 at L = 8   100 units at L = 1, 8 and 64, and
+                earlier settings, follows                   and 0.981 at L = 64 (cd_tracker design      the run at L = 8 without the gain,
+                e(n+1) = e(n) - (1/L) x (sum of the last L  specification, section 8.2).                which fails. ``+test=workload``
+                errors). Its largest root is 1.007 at                                                   replays a closed-loop trajectory
+                L = 5, 1.048 at L = 8 and 1.012 at L = 64,                                              of the model and checks every
+                so at L = 8 a 100-unit error swings out to                                              setting. ``+test=extremes`` covers
+                the step clamp and stays in a limit cycle.                                              the clamped step and a curvature
+                                                                                                        sum of zero or less.
+
+R2    Serious   The coefficient port had no commit and      The filter double-buffers its table.        ``+test=protocol``, whose filter
+                setting_ack no meaning. With a 1,024-point  setting_valid commits the shadow table,     model swaps tables at a frame
+                overlap-save filter the frame in its        setting_ack means that every output sample  boundary and acknowledges after W
+                multiplier while the last rows land         from then on comes from it, and tap_req     cycles. A block requested before
+                reaches the tap over 128 cycles later, so   waits for the acknowledge (cd_tracker       the acknowledge must never be
+                a block requested at the end of the write   interface specification, section 3).        taken.
+                is filtered partly with the old table. The
+                costs then lag one update, and at L = 1
+                the setting cycles with a period of 6
+                blocks.
+
+R3    Serious   The steps summed to 5,584 cycles and left   The input multipliers apply the chirps in   ``+test=workload`` at the maxima
+                416 for the request latency, an             the first stage of each inverse transform,  of R and W, whose block_cycles
+                acknowledge latency of at least one filter  where every twiddle is 1, which removes     figure is held to 6,000.
+                frame and the ring snapshot, none of which  two 256-cycle passes. Stages alternate
+                was bounded. A testbench with one-cycle     polarizations, so a row is read again at
+                latencies would measure 5,600 and pass.     least 55 cycles after its write and the
+                                                            drains were dropped. The snapshot is
+                                                            copied in one cycle at the start of a
+                                                            block, and R and W are bounded at 32 and
+                                                            256 cycles. The sum is at most
+                                                            5,024 + R + W, 5,312 at the maxima
+                                                            (cd_tracker design specification, section
+                                                            9). The amended plan gave 5,016 + R + W
+                                                            and 5,304, before the table write was
+                                                            counted at 256 + 8 cycles.
+
+R4    Serious   A plain quarter-wave table needs 2,048 to   Each of the eight lanes holds 256-entry     ``check_lookup.py`` over every
+                4,096 entries to stay within one LSB of a   cosine and sine tables and interpolates to  table interval, and its run with
+                12-bit coefficient. Eight such copies add   first order (cd_tracker design              the interpolation off, which
+                16,000 to 48,000 cells, which the size      specification, section 5). The lanes are    fails. The cell count by unit in
+                table did not count.                        counted at 8,800 cells. The plan's          the first synthesis record in
+                                                            accuracy of about 0.01 LSB is replaced by   runs/.
+                                                            the measured figures of section 5.
+
+R5    Serious   After a core reset at L = 4 the first       After a core reset both history macros are  ``+test=history`` across the wrap
+                blocks subtract history entries 60 to 63,   written with zeros and the sums and fill    of the history address at L = 64.
+                which hold power-up contents, and the       count are cleared. An entry is subtracted   ``+test=resets`` on the netlists
+                offset stays in the running sums.           only once the window is full, and at        from random and all-ones memory
+                Gate-level simulation starts memories       L = 64 the oldest entry is read in the      contents.
+                random or all ones, so the netlist fails    cycle before its address is written
+                where the RTL passes.                       (cd_tracker design specification, sections
+                                                            8.1 and 8.4).
+
+R6    Serious   A core reset returned the setting register  After a core reset the core waits for a     ``+test=resets``, with core resets
+                to its reset value while the filter kept    new snapshot, takes the last committed      inside the table write and during
+                its table, so the next table followed a     setting from the ring domain                the transforms.
+                setting that the filter never had. A reset  (INITIAL_SETTING after a ring reset),
+                inside the 256-cycle write left half a      writes and commits the whole table, and
+                table, and the core's copy of the ring      only then requests a block (cd_tracker
+                registers went back to defaults with no     interface specification, section 5.1).
+                new snapshot.
+
+R7    Serious   Registers gated by the update strobe keep   The clock gate wrapper is opened by its     ``+test=resets``, asserting reset
+                their old values through a reset, because   domain's synchronized reset (cd_tracker     with every enable low. The
+                the strobe is low then, and stay unknown    design specification, section 11).          four-state reset simulation.
+                from power-up, which the four-state
+                simulation rejects.
+
+R8    Serious   The ring input has no ready, so frames for  A pass-through register stage that the      ``+test=resets``, with ring resets
+                other nodes were lost during a ring reset,  local reset does not clear, a header taken  in the middle of a frame for this
+                and a reset that ended inside a frame       only after an idle beat, and at least one   node and of one for another node.
+                could take a data byte as a header and      idle beat between frames (cd_tracker
+                write a register.                           interface specification, sections 4.1 and
+                                                            5.2).
+
+R9    Minor     Ports could complete transfers for up to 3  A domain is in reset from its synchronized  ``+test=resets``, with each reset
+                cycles after the reset pin was asserted.    reset, and no port accepts a transfer then  in mid-traffic and an access in
+                                                            (cd_tracker design specification, section   the first cycle after it ends.
+                                                            11).
+
+R10   Minor     A reset on the sending side could tear a    A reset clears only the request and         ``+test=resets``, with a ring
+                snapshot or a status transfer.              acknowledge flags of a crossing, and its    reset during a snapshot and a core
+                                                            holding registers are never reset           reset during a status transfer.
+                                                            (cd_tracker design specification, section
+                                                            11). The second review tightened this fix
+                                                            (S2).
+
+R11   Minor     A change of the averaging length, offset,   The history restarts at a block whose       ``+test=history``, changing each
+                radius or overlap mixed history entries of  AVERAGING, OFFSET, RADIUS or OVERLAP        of these registers between blocks.
+                different scales. Doubling the offset at    differs from the previous block's
+                L = 4 gives a step of twice the error.      (cd_tracker design specification, section
+                                                            8.4).
+
+R12   Serious   With 2 butterflies the block needs about    Both values of BUTTERFLIES are synthesized  The first synthesis record in
+                9,900 cycles against the limit of 6,000,    first, and the one whose projected placed   runs/.
+                and nothing said when that choice applied.  count lies nearer 49,000 is kept. With 2,
+                                                            the accepted figure of about 11,000 cycles
+                                                            replaces the 6,000 limit, in that case
+                                                            only. The cd_tracker design specification,
+                                                            section 9, gives the cycle counts of both.
+
+R13   Serious   The locked cell count of 98,000 is twice    None. The 49,000 is an estimate of placed   The cell count by unit at the
+      as        the requirement's 49,000.                   cells, and synthesis settings alone move a  first synthesis and after
+      reported                                              count by half, so the locked figure is a    placement, in runs/.
+                                                            ceiling at twice the estimate. The
+                                                            measured count is held against 49,000 in
+                                                            the project's own records.
+
+R14   Minor     Sign-off adds 2.0 and 0.4 mW to the         None, because the error is on the safe      The sign-off power and IR-drop
+                macros' Liberty power, which already        side. The grid is sized with that margin,   checks.
+                charges each free-running macro clock pin   and idle macro clocks are gated.
+                about 3 mW.
+
+R15   Minor     The period limit of 0.888 ns was 0.9 ps     The limit is 0.8888 ns.                     The sign-off setup checks in mode
+                shorter than the period at 1.125 GHz.                                                   func.
+
+R16   Minor     The IR drop was judged at the default       The limits fix the power corner at SS.      The sign-off IR-drop check.
+                typical corner, not at the SS corner of
+                the targets.
+====  ========  ==========================================  ==========================================  ==================================
+
+3 Second review
+===============
+
+A second review of the amended plan, made in the same way, found the four cases
+below. Each held for the plan and is fixed in the specification.
+
+====  ========  ==========================================  ==========================================  ==================================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==================================
+S1    Serious   A core reset during ingest left beats of    After a core reset the core takes and       ``+test=resets``, with a core
+                the interrupted block on the tap, and the   discards every beat for 256 cycles, and     reset during ingest and the first
+                first block requested after the reset took  then goes on discarding through a beat      block after it checked against the
+                them, so it was spliced from two blocks.    with tap_last if the last one discarded     model.
+                                                            lacked it (cd_tracker interface
+                                                            specification, section 5.1).
+
+S2    Serious   A core reset during a status transfer let   The holding registers are loaded only when  ``+test=resets``, with core resets
+                the ring store a reset or torn setting,     a transfer is launched, and the reset does  during status transfers and the
+                because holding registers that follow       not open their clock gates. They are the    ring's SETTING checked against the
+                their source took the reset values, and a   exception to the fix of R7, since they      committed values.
+                new transfer could start before the         have no reset. No transfer is launched
+                earlier handshake had ended.                before the earlier handshake has finished
+                                                            (cd_tracker design specification, section
+                                                            11).
+
+S3    Serious   With an integer setting a step below half   The setting accumulator has 6 fraction      ``check_loop.py``, with a 31-unit
+                a unit rounds to 0. At L = 64 the step is   bits, and the setting is the accumulator    error at L = 64, a drift of 0.2
+                about a sixty-fourth of the error, so       rounded to whole units (cd_tracker design   units a block, and the integer
+                errors below about 32 units were never      specification, section 8.3).                variant, which leaves the 31 units
+                corrected.                                                                              in place. ``+test=extremes`` at
+                                                                                                        the saturation of the accumulator.
+
+S4    Serious   After a core reset the table could be       For 256 cycles after a core reset           ``+test=resets``, with a core
+                rewritten while a commit made before the    setting_ack is ignored, which covers the    reset while setting_valid is high
+                reset was still pending, so the filter      longest acknowledge latency, and the table  and an acknowledge inside the 256
+                could swap to a partly rewritten table.     is written only after that wait             cycles.
+                                                            (cd_tracker interface specification,
+                                                            sections 3 and 5.1).
+====  ========  ==========================================  ==========================================  ==================================
+
+4 Changed figures
+=================
+
+The fixes moved the plan's figures as listed below. The lookup's error in the
+amended plan was an estimate. The specification's bound of 0.04 LSB before the
+last rounding holds for the first-order step in exact arithmetic (0.0385 LSB),
+while the rounding of the 16-bit table entries (up to 0.031 LSB) and of the
+interpolation product add to it, so the measured error reaches 0.108 LSB.
+
+==========================  ==================================  ====================================================
+Figure                      Amended plan                        Specification, limits or measurement
+==========================  ==================================  ====================================================
+Cycles per block            5,016 + R + W, 5,304 at the maxima  At most 5,024 + R + W, 5,312 at the maxima
+
+Coefficient table write     256 cycles                          256 + 8 cycles
+
+Setting arithmetic          20-bit integer register             26-bit accumulator with 6 fraction bits, rounded to
+                                                                the 20-bit setting
+
+Lookup error                About 0.01 LSB                      0.108 LSB before the last rounding and 0.604 LSB in
+                                                                the 12-bit result, measured
+
+Core reset sequence         Snapshot, setting, table, commit,   As before, after 256 cycles in which beats are
+                            then request                        discarded and setting_ack is ignored
+
+Period limit                0.888 ns                            0.8888 ns
+
+Power corner of IR drop     Typical                             SS
+
+Locked cell count           98,000                              98,000, with the measured count held against 49,000
+                                                                in runs/
+==========================  ==================================  ====================================================
+
+5 Model checks
+==============
+
+The model checks drive the reference model with a channel of their own: QPSK
+at 2 samples per symbol with a raised-cosine spectrum of roll-off 0.2 on both
+polarizations, a circular 512-sample block, the residual dispersion applied as
+the phase 2 pi (D - s) 16 f'^2 / 2^28 on bin f, noise at 20 dB SNR, a level of
+40 LSB rms per part and 8-bit quantization, all from fixed seeds. The error of
+a block is D - s, in setting units, where s is the setting that the block was
+filtered with. A run has settled at the first block from which the mean error
+of every later 32-block window stays within 6 units. The runner
+``run_checks.py`` fails when a check exits with an error, prints a FAIL or
+leaves out one of its verdicts, or runs past 300 s.
+
+The closed-loop runs of ``check_loop.py`` gave the figures below. The runs that
+must fail are variants built inside the check from the model's own update, one
+without the gain 1/L and one that rounds every step to whole units. They show
+that the check can fail.
+
+======================================  ==================================================  ============  =======
+Case                                    Figure                                              Limit         Verdict
+======================================  ==================================================  ============  =======
+100 units at L = 1                      Settled at block 31, then 10.9 units rms per block  Block 40      Pass
+
+100 units at L = 8                      Settled at block 36                                 Block 100     Pass
+
+100 units at L = 64                     Settled at block 120                                Block 350     Pass
+
+100 units at L = 8, no gain             Never settled, peak error 1,065 units, 21 sign      Must fail     Fails
+                                        changes in 160 blocks
+
+31 units at L = 64                      Settled at block 100                                Block 350     Pass
+
+31 units at L = 64, integer setting     Never settled, error 31 units throughout            Must fail     Fails
+
+Drift of 0.2 units a block at L = 64    Mean lag 16.1 units over the last 64 blocks, 0.3    25.6, 2.0     Pass
+                                        units less than over the 64 before
+======================================  ==================================================  ============  =======
+
+The lookup figures of ``check_lookup.py`` are below, in LSB of the 12-bit
+result against 2047 cos and 2047 sin. The error before the last rounding is
+c16/16 and s16/16 of the cd_tracker design specification, section 5, at every
+one of the 4,096 fractions of each of the 256 table intervals. The 12-bit result
+is taken from the model at every phase word of the first quadrant and at every
+sixteenth one of the other three.
+
+======================================  ==================================================  ============  =======
+Case                                    Figure                                              Limit         Verdict
+======================================  ==================================================  ============  =======
+Before the last rounding, every phase   0.108 LSB (cosine, interval 124, fraction 4074)     0.125         Pass
+First-order step in exact arithmetic    0.0385 LSB                                          0.04          Pass
+Model against the interpolation         No difference in 1,048,576 phases                   0             Pass
+12-bit result                           0.604 LSB                                           0.625         Pass
+Interpolation off                       12.58 LSB before the last rounding                  Must fail     Fails
+======================================  ==================================================  ============  =======
+
+The loop check ran 2,140 blocks in about 17 s on 4 processes, and the lookup
+check took 3.5 s on one. Both pin the numerical libraries to one thread per
+process.
