@@ -55,7 +55,8 @@ reset_sync            Reset synchronizer
 ===================== ====================================================================
 
 The number of butterflies is the parameter ``BUTTERFLIES`` (4 or 2) of the top
-level. All cycle counts below are for 4.
+level, 2 by the sizing rule of section 9. Cycle counts below are for 4 unless
+stated; with 2 every pass takes twice as long.
 
 3 Number formats
 ================
@@ -284,28 +285,29 @@ zeros. An entry is counted only once it has been written after the restart.
 =================================
 
 The block runs the steps below once per block. R is the filter's request
-latency and W its acknowledge latency, at most 32 and 256 cycles.
+latency and W its acknowledge latency, at most 32 and 256 cycles. The table
+gives both sizes of the butterfly array.
 
-============================================ ================
-Step                                         Cycles
-============================================ ================
-Request and 64 beats of ingest               64 + R
-Forward transform, 9 stages x 2 x 64         1,152
-Inverse transform, offset below              1,152
-Inverse transform, offset above              1,152
-Inverse transform, current setting           1,152
-Pipeline waits and cost reduction            at most 24
-Loop update, including the division          at most 64
-Coefficient table write, 256 rows            256 + 8
-Setting valid to acknowledge                 W
-============================================ ================
+============================================ ============ ============
+Step                                         4 butterflies 2 butterflies
+============================================ ============ ============
+Request and 64 beats of ingest               64 + R       64 + R
+Forward transform, 9 stages x 2 passes       1,152        2,304
+Inverse transform, offset below              1,152        2,304
+Inverse transform, offset above              1,152        2,304
+Inverse transform, current setting           1,152        2,304
+Pipeline waits and cost reduction            at most 32   at most 32
+Loop update, including the division          at most 64   at most 64
+Coefficient table write, 256 rows            264          264
+Setting valid to acknowledge                 W            W
+============================================ ============ ============
 
-The sum is at most 5,024 + R + W, 5,312 at the maxima, against the limit of
-6,000 cycles between successive requests. With BUTTERFLIES = 2 each transform
-takes 2,304 cycles and the block about 9,900. Both values are synthesized at
-the first synthesis, and the one whose projected placed count lies nearer
-49,000 cells is kept. Only if that is 2 does the accepted figure of about
-11,000 cycles replace the limit of 6,000.
+The sum is at most 5,032 + R + W with 4 butterflies (5,320 at the maxima) and
+9,640 + R + W with 2 (9,928 at the maxima). Both sizes were synthesized at the
+first synthesis, and the one whose projected placed count lies nearer 49,000
+cells is kept. That was 2 (the synthesis record in runs/ gives the counts by
+unit), so the top level's BUTTERFLIES is 2, and the accepted figure of about
+11,000 cycles between successive requests replaces the limit of 6,000.
 
 10 Pipeline and unit timing
 ===========================

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module cd_tracker #(
-    parameter int BUTTERFLIES = 4
+    parameter int BUTTERFLIES = 2
 ) (
     input  logic         clk_core,
     input  logic         clk_ring,

@@ -147,7 +147,7 @@ FLAG_COMMITTED = 1 << 8
 # sequencer goes on at once
 STATUS_IDLE = 60
 WRITE_DELAY = 100
-BLOCK_ESTIMATE = 5400
+BLOCK_ESTIMATE = 10000
 STARTUP_ESTIMATE = 900
 
 
@@ -550,9 +550,9 @@ def run_workload(pool):
     for n in range(blocks):
         during = run.disable if n == blocks - 1 else None
         run.run_block(latency=32, ack_latency=256, during=during)
-    # The block sequence of the design specification takes at most
-    # 5,024 + R + W cycles
-    run.command(OP_FIGURE, a=1, b=run.requests, c=5024 + 32 + 256)
+    # With two butterflies the block sequence of the design specification
+    # takes at most 9,640 + R + W cycles
+    run.command(OP_FIGURE, a=1, b=run.requests, c=9640 + 32 + 256)
     run.finish()
     return run
 

@@ -1,0 +1,126 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, checks and sign-off of cd_tracker
+# ----------------------------------------------------------------------------
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must name the flow scripts' folder (platforms/asap7 below it))
+endif
+ifndef PDK_ROOT
+$(error PDK_ROOT must name the process kits' folder)
+endif
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eu -o pipefail -c
+
+DESIGN       := cd_tracker
+BUILD        := build
+BUTTERFLIES  ?= 2
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC     := constraints/cd_tracker_func.sdc
+SDC_SHIFT    := constraints/cd_tracker_shift.sdc
+SDC_COMMON   := constraints/cd_tracker_common.sdc
+SIGNOFF_HOME := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
+
+# ----------------------------------------------------------------------------
+# Kit views (SS corner)
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# LVT first: it sets the units and is the main flavour
+SYNTH_FLAVOURS ?= LVT SLVT
+MACROS       := fakeregfile_128x64 fakeram7_64x28
+
+cell_libs     = $(foreach vt,$(2), \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+SLOW_CELL_LIBS   := $(strip $(call cell_libs,SS,$(SYNTH_FLAVOURS)))
+SLOW_DRIVER_LIBS := $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+SLOW_ALL_LIBS    := $(strip $(call cell_libs,SS,LVT SLVT RVT))
+MACRO_LIBS       := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+TECH_LEF         := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS        := $(foreach vt,$(SYNTH_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+MACRO_LEFS       := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+# ----------------------------------------------------------------------------
+# Build products
+# ----------------------------------------------------------------------------
+
+# The chosen size (2 butterflies) builds into build/synth, the other beside it
+SYNTH_DIR      := $(BUILD)/synth$(if $(filter 2,$(BUTTERFLIES)),,_b$(BUTTERFLIES))
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN).v
+PLACED_DEF     ?= $(BUILD)/layout/placed.def
+PLACED_NETLIST ?= $(BUILD)/layout/placed.v
+EARLY_INPUT    ?= $(PLACED_DEF)
+EQUIV_NETLIST  ?= $(PLACED_NETLIST)
+EQUIV_DIR      := $(BUILD)/equivalence
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+BENCH_CHECKS   ?= lock,design,bench
+
+export FLOW_HOME PDK_ROOT PLATFORM_DIR DESIGN BUTTERFLIES
+export SYNTH_NETLIST SDC_FUNC SDC_SHIFT
+
+include tools/tools.mk
+-include flow/layout.mk
+
+.PHONY: all synth synth-both bench early equivalence ci signoff clean
+
+all: synth
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) design.json tools/synth.tcl tools/tools.mk
+	$(run_synthesis)
+
+# Both sizes of the plan, for the count by unit
+synth-both:
+	$(MAKE) synth BUTTERFLIES=4
+	$(MAKE) synth BUTTERFLIES=2
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench -j $(TOOL_THREADS)
+
+early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early -j $(TOOL_THREADS)
+
+equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	$(run_equivalence)
+
+# What CI runs at every landing: the bench, then the flow through placement
+# with its constraint, floorplan and equivalence checks
+ci: check-tools
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) early
+	$(MAKE) layout-check
+	$(MAKE) equivalence
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: synth
+	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/synth_b* $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_early
