@@ -95,3 +95,16 @@ define run_equivalence
 	} > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) --config job.yaml
 endef
+
+# ----------------------------------------------------------------------------
+# Placed design checks
+# ----------------------------------------------------------------------------
+
+PLACED_DB ?= build/layout/placed.odb
+
+.PHONY: placed-checks
+placed-checks: $(PLACED_DB)
+	@mkdir -p $(dir $(PLACED_DB))logs
+	env PLACED_DB=$(PLACED_DB) LAYOUT_DIR=$(dir $(PLACED_DB)) LAYOUT_THREADS=$(TOOL_THREADS) \
+	    SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) \
+	    $(ROUTER) --no-guess -exit -no_splash -log $(dir $(PLACED_DB))logs/placed_checks.log tools/placed_checks.tcl
