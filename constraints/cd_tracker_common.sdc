@@ -63,7 +63,11 @@ set_output_delay {*}$ring_edge -min 0        $ring_outputs
 # ----------------------------------------------------------------------------
 
 # The reset pins are asynchronous and feed only the first stage of their
-# two-flop synchronizers. One period of the domain's clock bounds that wire.
+# two-flop synchronizers. Each pin takes its domain's clock only so that its
+# synchronizer's first stage counts as timed; one period of that clock bounds
+# the wire, in place of the period check.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 set_max_delay $core_period_ps -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay $ring_period_ps -ignore_clock_latency -from [get_ports rst_ring_n]
 
