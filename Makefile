@@ -75,7 +75,7 @@ export SYNTH_NETLIST SDC_FUNC SDC_SHIFT
 include tools/tools.mk
 -include flow/layout.mk
 
-.PHONY: all synth synth-both bench early equivalence ci signoff clean
+.PHONY: all synth synth-both bench early equivalence model-checks ci signoff clean
 
 all: synth
 
@@ -106,13 +106,23 @@ early: $(EARLY_INPUT)
 equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(run_equivalence)
 
-# What CI runs at every landing: the bench, then the flow through placement
-# with its constraint, floorplan and equivalence checks
+# Model checks and the generated lookup table against the model
+model-checks:
+	python3 tests/model/run_checks.py
+	python3 scripts/make_lookup_table.py --check
+
+# What CI runs at every landing: the model checks, the bench with its
+# mutants, then the flow through placement with its constraint, supply,
+# floorplan, scan and equivalence checks
 ci: check-tools
+	$(MAKE) model-checks
 	$(MAKE) bench
 	$(MAKE) synth
+	$(MAKE) layout
+	$(MAKE) placed-checks
 	$(MAKE) early
 	$(MAKE) layout-check
+	$(MAKE) layout-vt-share
 	$(MAKE) equivalence
 
 # ----------------------------------------------------------------------------
