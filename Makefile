@@ -67,7 +67,8 @@ EQUIV_NETLIST  ?= $(PLACED_NETLIST)
 EQUIV_DIR      := $(BUILD)/equivalence
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-BENCH_CHECKS   ?= lock,design,bench
+BENCH_CHECKS   ?= lock,design,bench,coverage,mutants
+BENCH_JOBS     ?= 8
 
 export FLOW_HOME PDK_ROOT PLATFORM_DIR DESIGN BUTTERFLIES
 export SYNTH_NETLIST SDC_FUNC SDC_SHIFT
@@ -98,7 +99,7 @@ synth-both:
 # ----------------------------------------------------------------------------
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench -j $(TOOL_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench -j $(BENCH_JOBS)
 
 early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff_early -j $(TOOL_THREADS)
