@@ -74,6 +74,7 @@ export FLOW_HOME PDK_ROOT PLATFORM_DIR DESIGN BUTTERFLIES
 export SYNTH_NETLIST SDC_FUNC SDC_SHIFT
 
 include tools/tools.mk
+include tools/sim.mk
 -include flow/layout.mk
 
 .PHONY: all synth synth-both bench early equivalence model-checks ci signoff clean
@@ -107,6 +108,30 @@ early: $(EARLY_INPUT)
 equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(run_equivalence)
 
+# ----------------------------------------------------------------------------
+# Own checks: scan shift through every chain, four-state outputs after reset
+# ----------------------------------------------------------------------------
+
+PYTHON         ?= python3
+DFT_DIR        := $(BUILD)/dft
+SCAN_NETLIST   ?= $(firstword $(wildcard $(BUILD)/layout/final.v) $(PLACED_NETLIST))
+SCAN_CHAINS    ?= $(BUILD)/layout/scan_chains.txt
+XCHECK_NETLIST ?= $(SCAN_NETLIST)
+MACRO_MODELS   := $(foreach macro,$(MACROS),models/$(macro).sv)
+
+.PHONY: scan-shift xcheck xcheck-netlist
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(PYTHON) scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --bench tests/scan/scan_shift_tb.sv --models $(MACRO_MODELS) --out $(DFT_DIR)/scan_shift --simulate '$(SIM_SCAN_SHIFT)'
+
+xcheck:
+	$(PYTHON) tests/xcheck/run_xcheck.py --design design.json --cells tb/cells/ICGx1_ASAP7_75t_L.sv \
+	    --models $(MACRO_MODELS) --bench tests/xcheck/xcheck_tb.sv --out $(DFT_DIR)/xcheck --simulate '$(SIM_RTL)'
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	$(PYTHON) tests/xcheck/run_xcheck.py --netlist $(XCHECK_NETLIST) \
+	    --models $(MACRO_MODELS) --bench tests/xcheck/xcheck_tb.sv --out $(DFT_DIR)/xcheck_netlist --simulate '$(SIM_NETLIST)'
+
 # Model checks and the generated lookup table against the model
 model-checks:
 	python3 tests/model/run_checks.py
@@ -117,6 +142,7 @@ model-checks:
 # floorplan, scan and equivalence checks
 ci: check-tools
 	$(MAKE) model-checks
+	$(MAKE) xcheck
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) layout
@@ -124,6 +150,7 @@ ci: check-tools
 	$(MAKE) early
 	$(MAKE) layout-check
 	$(MAKE) layout-vt-share
+	$(MAKE) scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) equivalence
 
 # ----------------------------------------------------------------------------

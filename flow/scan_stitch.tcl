@@ -57,8 +57,8 @@ if {$flop_count < $scan_chain_count * $scan_chain_stripes} {
   error "only $flop_count scan flops for $scan_chain_count chains"
 }
 
-# The clock with most flops takes both ends of every chain, since the scan
-# ports belong to it.
+# The clock with most flops ends every chain, because scan_out is timed
+# against it and a flop of another clock there would cross to it in func.
 set clock_sizes {}
 foreach flop $flops {
   dict incr clock_sizes [lindex $flop 1]
@@ -76,8 +76,8 @@ set main_clock [lindex $clock_order 0]
 # The flops are cut by height into one band per chain, equal in count, and
 # each band into an even number of stripes taken east and west in turn, so
 # every chain starts and ends at the west edge where its ports are. Flops of
-# other clocks join where the chain first comes back to the west edge, beside
-# the ring node, between two lockup latches.
+# other clocks open the chain at the west edge, beside the ring node, and one
+# lockup latch at each change of clock leads on to the main clock's flops.
 proc split_even {items parts} {
   set pieces {}
   set count [llength $items]
@@ -92,6 +92,7 @@ proc split_even {items parts} {
 if {$scan_chain_stripes < 4 || $scan_chain_stripes % 2 != 0} {
   error "scan_chain_stripes must be even and at least 4"
 }
+set reset_flop_name {\$_SDFFE?_}
 set chains {}
 foreach band [split_even [lsort -integer -index 3 $flops] $scan_chain_count] {
   set stripes {}
@@ -102,43 +103,31 @@ foreach band [split_even [lsort -integer -index 3 $flops] $scan_chain_count] {
     incr stripe_index
   }
   set chain {}
-  set stripe_index 0
-  foreach stripe $stripes {
-    foreach flop $stripe {
-      if {[lindex $flop 1] eq $main_clock} {
+  foreach clock [concat [lrange $clock_order 1 end] [list $main_clock]] {
+    foreach flop [concat {*}$stripes] {
+      if {[lindex $flop 1] eq $clock} {
         lappend chain $flop
       }
     }
-    if {$stripe_index == 1} {
-      foreach clock [lrange $clock_order 1 end] {
-        foreach flop [concat {*}$stripes] {
-          if {[lindex $flop 1] eq $clock} {
-            lappend chain $flop
-          }
-        }
-      }
-    }
-    incr stripe_index
   }
 
-  # A chain must not end on the first stage of a synchronizer, whose output
-  # would reach the scan port unsynchronized: the nearest flop of the same
-  # clock that is no such stage takes the last place.
-  set last [expr {[llength $chain] - 1}]
-  if {[string match $sync_first_stage [[lindex $chain $last 0] getName]]} {
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-      set flop [lindex $chain $index]
-      if {![string match $sync_first_stage [[lindex $flop 0] getName]] &&
-          [lindex $flop 1] eq [lindex $chain $last 1]} {
-        break
-      }
+  # The last flop drives scan_out in func mode as well. It must not be the
+  # first stage of a synchronizer, whose output would reach the port
+  # unsynchronized, and it must have a synchronous reset (synthesis names
+  # these $_SDFF), so that scan_out is known once the core reset has acted.
+  # The nearest such flop of the main clock moves to the end.
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    lassign [lindex $chain $index] inst clock
+    set name [$inst getName]
+    if {$clock eq $main_clock && [regexp $reset_flop_name $name] &&
+        ![string match $sync_first_stage $name]} {
+      break
     }
-    if {$index < 0} {
-      error "no flop of the last clock in a chain can end it"
-    }
-    set chain [lreplace $chain $index $index [lindex $chain $last]]
-    set chain [lreplace $chain $last $last $flop]
   }
+  if {$index < 0} {
+    error "no flop of $main_clock with a synchronous reset can end chain [llength $chains]"
+  }
+  set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
   lappend chains $chain
 }
 
