@@ -374,6 +374,114 @@ register with a reset sees it.
 
 In mode func scan_en is 0. In mode shift scan_en is 1 and both clocks run at
 100 MHz from the tester, in phase. Twelve mux-D scan chains of SDFH flops, with
-lengths within 5%, are stitched after placement, with a lockup latch wherever a
-chain passes from one clock to the other. Clock gates take scan_en as their
-test enable.
+lengths within 5%, are stitched by location after global placement. Each chain
+starts at scan_in with its clk_ring flops, passes one lockup latch (DLLx1, on
+clk_ring), and goes on through its clk_core flops. It ends on a clk_core flop
+with a synchronous reset that is no synchronizer's first stage, so that
+scan_out belongs to clk_core and is known after a reset in mode func. The SDFH
+flops drive QN, so each flop inverts the shifted data. Clock gates take scan_en
+as their test enable.
+
+12 Floorplan
+============
+
+12.1 Outline and regions
+------------------------
+
+The outline is a rectangle of 1.6:1 with its long side south, sized so that
+standard cells and macros fill 46% of the core at the floorplan. With the
+first synthesis at two butterflies (6,116 um2 of cells and 2,423 um2 of macros)
+the die is 174.96 um by 109.35 um (19,132 um2) and the core, 1.08 um inside
+it, 172.80 um by 107.19 um. The regions follow the data flow.
+
+================================ =====================================================================
+Region                           Contents
+================================ =====================================================================
+North band                       The eight banks in four facing pairs along the north edge
+Bank channels                    Address, read and write registers of each pair, opening south
+Centre                           Butterflies, the network's butterfly-side registers, cost lanes
+Between centre and south band    Coefficient generator, chirp accumulators and lookup tables
+South band                       Tap input registers, coefficient output registers, setting port
+West                             Ring node, crossings, loop filter and the two history macros
+================================ =====================================================================
+
+12.2 Macros
+-----------
+
+The pins of both memories lie on the west edge of the unflipped cell, on M4.
+In each bank pair the western bank is mirrored (MY) and the eastern one is not
+(R0), so that both pin edges face a shared channel of 22.0 um that opens south
+towards the butterflies. Neighbouring pairs stand back to back, two halos
+apart. Each macro has a halo of 2.16 um that is also a placement blockage, and
+each channel carries a 50% density blockage during global placement, which
+keeps room for the hold buffers at the bank inputs. The two history macros
+are stacked in the west, mirrored so that their pins face east towards the
+loop filter, with 16.2 um of tapped rows to their west for the ring node.
+Macros lie on a grid of 0.108 um by 2.16 um, which puts their pins on track.
+
+12.3 Pins
+---------
+
+The 387 south pins follow the pin order file ``flow/south_pins.txt``, west to
+east, bit 0 westmost in each lane: the setting port beside the loop filter,
+the tap handshake, then tap lanes 0 and 1 with coefficient lane 0, tap lanes 2
+and 3 with coefficient lane 1, coefficient valid and address in the middle,
+and the remaining lanes in the same pattern. Each coefficient lane thus sits
+between the two tap lanes of the filter's matching pair of sample lanes. Over
+the 164 um between the corner spaces the pins stand 0.42 um apart on average,
+alternating between M5 and M7 (0.85 um apart on each layer). The 47 west pins
+alternate between M4 and M6 below the bank band. North and east carry no pins,
+and no signal pin lies on M8 or M9.
+
+12.4 Power grid
+---------------
+
+Signals route on M2 to M7 (M1 carries the cells' own pins). The grid has M1
+and M2 rails along the rows, straps on M5 (0.12 um), M6 (0.288 um) and M7
+(0.544 um), and M8 and M9 straps of 1.6 um on a 21.6 um pitch that carry power
+alone; the block's supply pins are the M9 straps. The M6 to M7 vias use a cut
+pitch of 0.078 um and the M8 to M9 vias 0.114 um, which keeps the via arrays
+within the spacing rules.
+
+13 Sizes and margins
+====================
+
+13.1 Timing budget per pipeline stage
+-------------------------------------
+
+Each register-to-register stage has the budget below at SS, with 5% late
+derate on cells and wires and the setup uncertainty of 27 ps.
+
+======================================== =========
+Item                                     ps
+======================================== =========
+Clock period                             888.8
+Setup uncertainty                        -27
+Flop clock-to-output and setup (SDFH)    -100
+Late derate on the data path (5%)        -35
+Logic and wire per stage                 about 725
+======================================== =========
+
+A bank read takes 218 ps in the macro's typical-only view, 240 ps with its 10%
+derate, which leaves about 480 ps for the wire from the bank to its read
+register in the channel. The network's read and write selects each have a
+whole stage, so their wires between the channels and the centre may take about
+400 ps.
+
+13.2 IR-drop budget
+-------------------
+
+The static drop is held to 3% of 0.63 V, 18.9 mV on each rail, at SS with the
+workload's activity, 2.0 mW added for each bank and 0.4 mW for each history
+macro. With the M8 and M9 straps at 21.6 um and the block fed over its M9
+straps, most of the drop lies in the lower layers between the straps. The
+sign-off power and drop checks give the measured figures.
+
+13.3 Size by unit
+-----------------
+
+The first synthesis (run 1 in runs/) gave 42,536 cells with two butterflies:
+12,575 in the coefficient generator, 10,115 in the butterflies, 4,036 in the
+cost lanes, 3,280 in the bank wrappers, 3,188 in the loop filter, 2,913 in the
+sequencer, 2,346 in the chirp accumulator, 1,784 in ingest and about 2,300 in
+the ring, crossings and glue. Placement brought the count to 45,119.
