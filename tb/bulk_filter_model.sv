@@ -64,6 +64,7 @@ module bulk_filter_model (
     int table_rows;
     int resets_done;
     int quiet_until;
+    int status_outcome;
     logic started;
 
     // ------------------------------------------------------------------------
@@ -216,6 +217,7 @@ module bulk_filter_model (
         table_rows         = 0;
         resets_done        = 0;
         quiet_until        = 0;
+        status_outcome     = -1;
         started            = 1'b0;
         delivery_pointer   = 0;
         ack_pointer        = 0;
@@ -465,6 +467,15 @@ module bulk_filter_model (
                 end else begin
                     table_pointer     = index + 1;
                     table_setting     = records[index][95:64];
+                    // A table of two settings follows the status that the
+                    // ring kept through a cut transfer
+                    if (records[index][31:0] == 32'd1) begin
+                        if (status_outcome < 0) begin
+                            fail("script error: a table of two settings before the ring status is known");
+                        end else if (status_outcome == 1) begin
+                            table_setting = records[index][63:32];
+                        end
+                    end
                     table_open        = 1'b1;
                     table_rows        = 0;
                     table_count       = table_count + 1;

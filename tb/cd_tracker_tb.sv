@@ -25,6 +25,8 @@ module cd_tracker_tb;
     localparam logic [7:0] OP_RING_RAW     = 8'h12;
     localparam logic [7:0] OP_RING_RESET   = 8'h13;
     localparam logic [7:0] OP_RING_RELEASE = 8'h14;
+    localparam logic [7:0] OP_RING_PAIR    = 8'h15;
+    localparam logic [7:0] OP_TAKE_OUTCOME = 8'h16;
     localparam logic [7:0] OP_CORE_RESET   = 8'h20;
     localparam logic [7:0] OP_BOTH_RESET   = 8'h21;
     localparam logic [7:0] OP_STRAY_BEAT   = 8'h30;
@@ -327,6 +329,14 @@ module cd_tracker_tb;
                 OP_RING_RAW: u_ring.raw_frame(a, {c[15:0], b}, int'(d[7:0]), int'(d[15:8]));
                 OP_RING_RESET: u_ring.reset_assert();
                 OP_RING_RELEASE: u_ring.reset_release();
+                OP_RING_PAIR: u_ring.read_pair(a[6:0], b, c, int'(d[7:0]), d[15:8]);
+                OP_TAKE_OUTCOME: begin
+                    u_ring.drain();
+                    if (u_ring.outcome < 0) begin
+                        fail("the status reads did not tell which status the ring kept");
+                    end
+                    u_filter.status_outcome = u_ring.outcome;
+                end
                 OP_CORE_RESET: u_filter.core_reset(int'(b), int'(c));
                 OP_BOTH_RESET: begin
                     fork

@@ -24,12 +24,20 @@ module ring_driver (
     localparam logic [1:0] CHECK_PASS   = 2'd0;
     localparam logic [1:0] CHECK_ANSWER = 2'd1;
     localparam logic [1:0] CHECK_EITHER = 2'd2;
+    localparam logic [1:0] CHECK_PAIR   = 2'd3;
 
     localparam int READ_ANSWERED   = 0;
     localparam int READ_UNANSWERED = 1;
 
+    // Reads across a status update: the value before it, after it, or not yet known
+    localparam int PAIR_OUTCOME  = 1;
+    localparam int SIDE_UNKNOWN  = -1;
+    localparam int SIDE_BEFORE   = 0;
+    localparam int SIDE_AFTER    = 1;
+
     // A beat: reset action, check, valid, data, expected byte, mask, register address
-    // and beat number for messages
+    // and beat number for messages; for a pair check also the byte after the
+    // status update, the mode and the group of reads
     typedef struct packed {
         logic [1:0] reset_action;
         logic [1:0] check;
@@ -39,6 +47,9 @@ module ring_driver (
         logic [7:0] mask;
         logic [7:0] address;
         logic [2:0] beat;
+        logic [7:0] alternative;
+        logic       shared;
+        logic [7:0] group;
     } beat_t;
 
     beat_t queue [$];
@@ -52,6 +63,13 @@ module ring_driver (
     int frames;
     logic [7:0] idle_data;
 
+    // Pair checks: the side of the frame being read, the outcome shared by a
+    // group, and whether a read of the group has seen the update
+    logic [7:0] pair_group;
+    int         frame_side;
+    int         outcome;
+    logic       update_seen;
+
     logic       next_rst_n;
     logic       next_valid;
     logic [7:0] next_data;
@@ -63,6 +81,10 @@ module ring_driver (
         idle_data      = 8'h00;
         stage_1_filled = 1'b0;
         stage_2_filled = 1'b0;
+        pair_group     = 8'h00;
+        frame_side     = SIDE_UNKNOWN;
+        outcome        = SIDE_UNKNOWN;
+        update_seen    = 1'b0;
         next_rst_n     = 1'b0;
         next_valid     = 1'b0;
         next_data      = 8'h00;
@@ -125,7 +147,7 @@ module ring_driver (
                                        ring_out_data));
                     end
                 end
-                default: ;
+                default: pair_step(stage_2);
             endcase
         end
 
@@ -137,7 +159,8 @@ module ring_driver (
         end else begin
             idle_data = idle_data + 8'h3B;
             beat = '{reset_action: RESET_KEEP, check: CHECK_PASS, valid: 1'b0, data: idle_data,
-                     expected: 8'h00, mask: 8'h00, address: 8'hFF, beat: 3'd0};
+                     expected: 8'h00, mask: 8'h00, address: 8'hFF, beat: 3'd0, alternative: 8'h00,
+                     shared: 1'b0, group: 8'h00};
         end
         if (beat.reset_action == RESET_ASSERT) next_rst_n = 1'b0;
         if (beat.reset_action == RESET_RELEASE) next_rst_n = 1'b1;
@@ -146,6 +169,53 @@ module ring_driver (
         stage_1        = beat;
         stage_1_filled = 1'b1;
     end
+
+    // One answer byte of a read that may fall before or after a status
+    // update. The first byte that tells the two apart fixes the side of the
+    // frame (or of the whole group for an outcome); every other byte must
+    // agree with it.
+    task automatic pair_step(input beat_t beat);
+        logic  matches_before;
+        logic  matches_after;
+        int    side;
+        string side_name;
+        matches_before = ring_out_valid === 1'b1 && ((ring_out_data ^ beat.expected) & beat.mask) === 8'h00;
+        matches_after  = ring_out_valid === 1'b1 && ((ring_out_data ^ beat.alternative) & beat.mask) === 8'h00;
+        if (beat.group != pair_group) begin
+            pair_group  = beat.group;
+            outcome     = SIDE_UNKNOWN;
+            update_seen = 1'b0;
+        end
+        if (beat.beat == 3'd2) frame_side = SIDE_UNKNOWN;
+        side = beat.shared ? outcome : frame_side;
+
+        if (!matches_before && !matches_after) begin
+            fail($sformatf("%s: expected %h before or %h after the status update, got valid %b data %h",
+                           label(beat), beat.expected, beat.alternative, ring_out_valid, ring_out_data));
+        end else if ((side == SIDE_BEFORE && !matches_before) || (side == SIDE_AFTER && !matches_after)) begin
+            if (beat.shared) begin
+                fail($sformatf("%s: byte %h belongs to the other status than the reads before it",
+                               label(beat), ring_out_data));
+            end else begin
+                fail($sformatf("%s: byte %h mixes the values before and after the status update",
+                               label(beat), ring_out_data));
+            end
+        end else if (side == SIDE_UNKNOWN && matches_before != matches_after) begin
+            side = matches_after ? SIDE_AFTER : SIDE_BEFORE;
+            if (!beat.shared && side == SIDE_BEFORE && update_seen) begin
+                fail($sformatf("%s: value before the status update after a read that saw it", label(beat)));
+            end
+            if (side == SIDE_AFTER) update_seen = 1'b1;
+            side_name = side == SIDE_AFTER ? "after" : "before";
+            if (beat.shared) begin
+                $display("note: the ring holds the status %s the transfer cut by the core reset", side_name);
+            end else begin
+                $display("note: register 0x%02h read %s the status update", beat.address, side_name);
+            end
+        end
+        if (beat.shared) outcome = side;
+        else frame_side = side;
+    endtask
 
     function automatic string label(input beat_t beat);
         if (beat.address == 8'hFF) return beat.valid ? "raw frame beat" : "idle beat";
@@ -168,6 +238,9 @@ module ring_driver (
         beat.mask         = mask;
         beat.address      = address;
         beat.beat         = number[2:0];
+        beat.alternative  = 8'h00;
+        beat.shared       = 1'b0;
+        beat.group        = 8'h00;
         return beat;
     endfunction
 
@@ -205,6 +278,28 @@ module ring_driver (
         for (int i = 0; i < 4; i++) begin
             queue.push_back(make_beat(RESET_KEEP, check, 1'b1, fill[i], expected[8*i +: 8], mask[8*i +: 8],
                                       {1'b0, address}, i + 2));
+        end
+        push_idle(RESET_KEEP);
+        frames++;
+    endtask
+
+    // A read whose answer is either of two values, each taken whole
+    task automatic read_pair(input logic [6:0] address, input logic [31:0] value_before,
+                             input logic [31:0] value_after,
+                             input int mode, input logic [7:0] group);
+        logic [7:0] fill [0:3];
+        beat_t      beat;
+        fill = '{8'h96, 8'h69, 8'h0F, 8'hF0};
+        queue.push_back(make_beat(RESET_KEEP, CHECK_PASS, 1'b1, NODE_ADDRESS, 8'h00, 8'h00, {1'b0, address}, 0));
+        queue.push_back(make_beat(RESET_KEEP, CHECK_PASS, 1'b1, {1'b0, address}, 8'h00, 8'h00,
+                                  {1'b0, address}, 1));
+        for (int i = 0; i < 4; i++) begin
+            beat             = make_beat(RESET_KEEP, CHECK_PAIR, 1'b1, fill[i], value_before[8*i +: 8], 8'hFF,
+                                         {1'b0, address}, i + 2);
+            beat.alternative = value_after[8*i +: 8];
+            beat.shared      = mode == PAIR_OUTCOME;
+            beat.group       = group;
+            queue.push_back(beat);
         end
         push_idle(RESET_KEEP);
         frames++;

@@ -30,7 +30,8 @@ import cd_tracker_model as model  # noqa: E402
 #   D0          a tap block, b latency tap_req to first beat, c mode | last beat << 8 | idle
 #               cycles after each beat << 16, d seed of random gaps
 #   A0          b latency setting_valid to setting_ack
-#   B0          b setting of the next table write
+#   B0          b setting of the next table write; with d 1, b if the status transfer cut by
+#               a core reset was lost and c if the ring took it (see op 16)
 #   C0    01    wait for tap_req a, then b cycles
 #   C0    02    wait for commit a, then b cycles
 #   C0    03    wait for row b of table write a, then c cycles
@@ -44,6 +45,12 @@ import cd_tracker_model as model  # noqa: E402
 #               d[7:0] and released with beat d[15:8] (FF for neither)
 #   C0    13    assert the ring reset
 #   C0    14    release the ring reset; the next queued beat is the first out of reset
+#   C0    15    ring read of register a, answered whole with b (before a status update) or
+#               c (after it); d[7:0] 0: reads of one group see the update at most once, in
+#               order; 1: every read of the group shows the same outcome of a cut transfer;
+#               d[15:8] group
+#   C0    16    wait until the ring has checked every queued beat, then hand the outcome of
+#               the last group of mode 1 to the filter model for tables of two settings
 #   C0    20    core reset for b cycles; c: bit 0 a last beat, bit 1 an acknowledge, in the
 #               first cycle after it
 #   C0    21    both resets for b clk_core cycles
@@ -73,6 +80,8 @@ OP_RING_READ = 0x11
 OP_RING_RAW = 0x12
 OP_RING_RESET = 0x13
 OP_RING_RELEASE = 0x14
+OP_RING_READ_PAIR = 0x15
+OP_TAKE_OUTCOME = 0x16
 OP_CORE_RESET = 0x20
 OP_BOTH_RESET = 0x21
 OP_STRAY_BEAT = 0x30
@@ -89,6 +98,10 @@ MODE_LATE_LAST = 2
 READ_ANSWERED = 0
 READ_UNANSWERED = 1
 READ_EITHER = 2
+
+# Reads of a register across a status update
+PAIR_IN_ORDER = 0
+PAIR_OUTCOME = 1
 
 # Core reset options
 FIRST_BEAT = 1
@@ -227,6 +240,7 @@ class Run:
         self.status = self.reset_status()
         self.status_known = True
         self.events = 0
+        self.pair_group = 0
 
         # Core side
         self.loop = None
@@ -283,6 +297,13 @@ class Run:
             expected = self.expected_register(address)
         self.command(OP_RING_READ, a=address, b=expected, c=mask, d=mode)
 
+    def read_pair(self, address, before, after, mode=PAIR_IN_ORDER):
+        """Ring read that may fall before or after a status update, in the current group."""
+        self.command(OP_RING_READ_PAIR, a=address, b=before, c=after, d=mode | (self.pair_group << 8))
+
+    def next_pair_group(self):
+        self.pair_group = (self.pair_group + 1) & 0xFF
+
     def read_configuration(self):
         for address in sorted(CONFIG_MASKS):
             self.read(address)
@@ -320,8 +341,11 @@ class Run:
                             radius=r[RADIUS], overlap=r[OVERLAP],
                             initial_setting=signed20(r[INITIAL_SETTING]), enable=r[CONTROL])
 
-    def table(self, setting):
-        self.records.append(record(KIND_TABLE, b=setting))
+    def table(self, setting, alternative=None):
+        if alternative is None:
+            self.records.append(record(KIND_TABLE, b=setting))
+        else:
+            self.records.append(record(KIND_TABLE, b=setting, c=alternative, d=1))
         self.tables += 1
 
     def ack(self, latency):
@@ -371,12 +395,12 @@ class Run:
                                                      config.overlap)
         return self.cost_cache[key]
 
-    def resolve(self, data):
+    def resolve(self, data, level=40.0):
         """Tap index of a pool index, a beat list, or closed-loop channel data."""
         if data is None:
             residual = self.dispersion - self.loop.setting()
             self.dispersion += self.drift
-            return self.add_taps(channel_block(self.rng, residual))
+            return self.add_taps(channel_block(self.rng, residual, level=level))
         if isinstance(data, int):
             return data
         return self.add_taps(data)
@@ -388,9 +412,9 @@ class Run:
         self.records.append(record(KIND_DELIVERY, a=index, b=latency, c=mode | (last_beat << 8) | (pace << 16),
                                    d=gaps))
 
-    def begin_block(self, data=None, latency=1, ack_latency=1, gaps=0):
+    def begin_block(self, data=None, latency=1, ack_latency=1, gaps=0, level=40.0):
         config = self.config()
-        index = self.resolve(data)
+        index = self.resolve(data, level)
         self.deliver(index, latency, gaps=gaps)
         costs = self.costs(index, config)
         result = self.loop.update(costs, config)
@@ -400,20 +424,25 @@ class Run:
         self.cycles += BLOCK_ESTIMATE + latency + ack_latency
         return result
 
+    def status_after(self, result):
+        """Ring status once the commit of a block has crossed."""
+        below, at, above = result["costs"]
+        return {
+            SETTING: result["setting"] & 0xFFFFFFFF,
+            BLOCK_COUNT: result["block_count"],
+            COST_BELOW_LO: below & 0xFFFFFFFF, COST_BELOW_HI: below >> 32,
+            COST_AT_LO: at & 0xFFFFFFFF, COST_AT_HI: at >> 32,
+            COST_ABOVE_LO: above & 0xFFFFFFFF, COST_ABOVE_HI: above >> 32,
+            FLAGS: result["flags"] | self.events | FLAG_COMMITTED,
+        }
+
     def end_block(self, check_status=True):
         assert self.in_block
         result = self.block["result"]
         self.table(result["setting"])
         self.ack(self.block["ack"])
         self.commit(result["setting"])
-        below, at, above = result["costs"]
-        self.status.update({
-            BLOCK_COUNT: result["block_count"],
-            COST_BELOW_LO: below & 0xFFFFFFFF, COST_BELOW_HI: below >> 32,
-            COST_AT_LO: at & 0xFFFFFFFF, COST_AT_HI: at >> 32,
-            COST_ABOVE_LO: above & 0xFFFFFFFF, COST_ABOVE_HI: above >> 32,
-            FLAGS: result["flags"] | self.events | FLAG_COMMITTED,
-        })
+        self.status.update(self.status_after(result))
         self.status_known = True
         self.command(OP_WAIT_COMMIT, a=self.commits)
         if not self.registers[CONTROL]:
@@ -432,8 +461,8 @@ class Run:
             self.core_running = False
         return result
 
-    def run_block(self, data=None, latency=1, ack_latency=1, gaps=0, during=None, check_status=True):
-        result = self.begin_block(data, latency, ack_latency, gaps)
+    def run_block(self, data=None, latency=1, ack_latency=1, gaps=0, during=None, check_status=True, level=40.0):
+        result = self.begin_block(data, latency, ack_latency, gaps, level)
         if during:
             during()
         self.end_block(check_status)
@@ -506,6 +535,81 @@ class Run:
             self.both_reset(low)
         else:
             self.core_reset(low, options, discarded, ack_latency)
+
+    # Status crossing
+    def straddled_block(self, data=None, ack_latency=1, registers=None):
+        """A block whose status update lands among back-to-back ring reads.
+
+        The reads are queued as setting_valid rises, so the update reaches
+        the ring the acknowledge latency and one crossing later.
+        """
+        assert self.status_known
+        if registers is None:
+            registers = [COST_BELOW_LO, COST_AT_LO, COST_ABOVE_LO, SETTING, COST_BELOW_LO, COST_AT_LO,
+                         COST_ABOVE_LO, BLOCK_COUNT, COST_AT_LO]
+        before = dict(self.status)
+        result = self.begin_block(data, ack_latency=ack_latency)
+        after = self.status_after(result)
+        self.command(OP_WAIT_VALID, a=self.valids + 1)
+        self.next_pair_group()
+        for address in registers:
+            self.read_pair(address, before[address], after[address])
+        self.end_block()
+        return result
+
+    def cut_status(self, delay, data=None, low=40, ack_latency=1, restart_ack=1000):
+        """Core reset `delay` cycles after a commit, while its status crosses to the ring.
+
+        ENABLE is cleared during the block, so the core stops after the
+        commit and waits after the reset. The ring then holds either the
+        whole status of the block before or the whole new one, and the core
+        restarts from that SETTING once ENABLE is set. ENABLE is cleared again
+        as the restart table begins, so no block follows. Which status the
+        ring holds is left open, so a both-domain reset must follow.
+        """
+        assert self.status_known and self.core_running
+        before = dict(self.status)
+        result = self.begin_block(data, ack_latency=ack_latency)
+        self.disable()
+        after = self.status_after(result)
+        self.table(result["setting"])
+        self.ack(ack_latency)
+        self.commits += 1
+        self.command(OP_WAIT_COMMIT, a=self.commits, b=delay)
+        self.in_block = False
+        self.core_running = False
+        self.command(OP_CORE_RESET, b=low)
+        self.core_reset_model(False)
+
+        # The ring's status, whole from one block, once a transfer that the
+        # ring caught has ended
+        self.next_pair_group()
+        self.command(OP_WAIT_RING, b=5)
+        for address in STATUS_ADDRESSES:
+            self.read_pair(address, before[address], after[address], PAIR_OUTCOME)
+        self.command(OP_TAKE_OUTCOME)
+
+        # Restart from the SETTING read back
+        self.write(CONTROL, 1)
+        self.table(signed20(before[SETTING]), result["setting"])
+        self.ack(restart_ack)
+        self.command(OP_WAIT_ROW, a=self.tables, b=0)
+        self.write(CONTROL, 0)
+        self.commits += 1
+        self.command(OP_WAIT_COMMIT, a=self.commits)
+        self.quiet(4000)
+        self.command(OP_WAIT_RING, b=STATUS_IDLE)
+        self.read_pair(SETTING, before[SETTING], after[SETTING], PAIR_OUTCOME)
+        self.read(FLAGS, expected=FLAG_COMMITTED, mask=FLAG_COMMITTED)
+        self.wait_core(4000)
+        self.status_known = False
+        self.status[SETTING] = None
+        self.core_waiting = False
+        self.loop = None
+        self.cycles += BLOCK_ESTIMATE + STARTUP_ESTIMATE + restart_ack
+        self.note("block %d committed %d, then a core reset %d cycles later" % (
+            result["block_count"], result["setting"], delay))
+        return result
 
     # Script ends
     def finish(self):
@@ -651,6 +755,28 @@ def run_resets(pool):
     run.enable(12)
     run.run_block(3)
     run.run_block(4, during=run.disable)
+
+    # A core reset after full windows at L = 5: the history restarts, and the
+    # first full window after it holds only entries written since
+    run.wait_core(4000)
+    run.write(AVERAGING, 4)
+    run.enable()
+    for n in range(7):
+        run.run_block(5 + n)
+    run.cut_block("transform", data=12, low=30)
+    for n in range(8):
+        run.run_block((13 + n) % POOL_SIZE)
+
+    # Core resets that land while the status of a commit crosses to the ring
+    delays = [0, 1, 3, 5, 9, 24]
+    for n, delay in enumerate(delays):
+        run.cut_status(delay, data=(5 + n) % POOL_SIZE)
+        run.both_reset(40)
+        if n < len(delays) - 1:
+            run.configure(averaging=3, offset=64, step_limit=256, radius=3200, overlap=64,
+                          initial_setting=(30 - 20 * n) & 0xFFFFF)
+            run.enable(3)
+            run.run_block((11 + n) % POOL_SIZE)
     run.finish()
     return run
 
@@ -681,10 +807,15 @@ def run_history(pool):
 
 
 def run_window(pool):
-    """L = 64 until the oldest entry shares the new entry's address.
+    """L = 64 until the oldest entry shares the new entry's address, then L = 16.
 
     The write pointer is not cleared by a restart, so two blocks at L = 2
     move it first and the window then crosses the address wrap while filling.
+    At L = 16 the blocks keep one residual while their signal level rises
+    block by block, so each curvature entry differs from the ones 8 and 16
+    blocks away and the step stays large. The step then shows whether the
+    right oldest entry leaves the sums, through 14 subtractions across the
+    history addresses.
     """
     run = Run("window", pool, 17)
     standard_start(run, 1, averaging=1, offset=64, step_limit=256, radius=3200, overlap=64,
@@ -693,8 +824,16 @@ def run_window(pool):
     run.run_block(1, during=lambda: run.write(AVERAGING, 63))
     blocks = 66
     for n in range(blocks):
-        during = run.disable if n == blocks - 1 else None
+        during = None
+        if n == blocks - 1:
+            def during():
+                run.write(AVERAGING, 15)
         run.run_block((n + 2) % 13, during=during)
+
+    blocks = 30
+    for n in range(blocks):
+        during = run.disable if n == blocks - 1 else None
+        run.run_block(channel_block(run.rng, 120.0, level=36.0 + n), during=during)
     run.finish()
     return run
 
@@ -772,6 +911,11 @@ def run_protocol(pool):
     run.run_block(11, latency=32, ack_latency=256, during=lambda: (
         run.command(OP_WAIT_BEAT, a=run.requests, b=64, c=200), run.stray_beat(0), run.stray_ack(),
         run.stray_beat(1)))
+
+    # Status reads back to back across the update of each block; each step
+    # of the acknowledge latency moves the update by about one ring beat
+    for n in range(7):
+        run.straddled_block((13 + n) % POOL_SIZE, ack_latency=100 + 11 * n)
     run.run_block(12, during=run.disable)
     run.finish()
     return run
@@ -797,14 +941,26 @@ def power_moments(beats, offset, overlap):
 
 
 def curvature_case(pool, want):
-    """Pool block, offset and radius whose curvature is zero or negative with a gradient.
+    """Pool block, offset and radius whose curvature is zero, negative or small with a gradient.
 
     Each cost is quadratic in the radius, so the curvature is linear in it.
     With OVERLAP at 255 only four words are kept and the curvature moves in
-    small steps, so an exact zero can be reached.
+    small steps, so an exact zero can be reached. A small curvature lies
+    between 1 and 15 and gives a step at L = 1 below the largest STEP_LIMIT,
+    so that a few units of the running curvature sum move the step.
     """
+    def wanted(offset, gradient, curvature):
+        if gradient == 0:
+            return False
+        if want == "zero":
+            return curvature == 0
+        if want == "negative":
+            return curvature < 0
+        return 0 < curvature < 16 and offset * abs(gradient) < 2 * 4095 * curvature
+
     overlap = 255
-    for offset in (1000, 64, 300, 4095):
+    offsets, span = ((16, 64, 300), 300) if want == "small" else ((1000, 64, 300, 4095), 50)
+    for offset in offsets:
         for index in range(len(pool)):
             moments = power_moments(pool[index], offset, overlap)
             (square_below, power_below, count), (square_at, power_at, _), (square_above, power_above, _) = moments
@@ -812,13 +968,13 @@ def curvature_case(pool, want):
             if slope == 0:
                 continue
             centre = int(round(-(square_above - 2 * square_at + square_below) / slope))
-            for radius in range(max(0, centre - 50), min(0x3FFFF, centre + 50) + 1):
+            for radius in range(max(0, centre - span), min(0x3FFFF, centre + span) + 1):
                 costs = [square - 2 * radius * power + count * radius * radius for square, power, _ in moments]
                 if max(costs) > model.COST_MAX:
                     continue
                 gradient = model.rhe(costs[2] - costs[0], 8)
                 curvature = model.rhe(costs[2] - 2 * costs[1] + costs[0], 8)
-                if gradient != 0 and ((want == "zero" and curvature == 0) or (want == "negative" and curvature < 0)):
+                if wanted(offset, gradient, curvature):
                     assert tuple(costs) == model.block_costs(pool[index], offset, radius, overlap)
                     return index, offset, radius
     raise RuntimeError("no pool block with %s curvature" % want)
@@ -832,6 +988,7 @@ def run_extremes(pool):
     run = Run("extremes", pool, 16)
     zero_block, zero_offset, zero_radius = curvature_case(pool, "zero")
     negative_block, negative_offset, negative_radius = curvature_case(pool, "negative")
+    small_block, small_offset, small_radius = curvature_case(pool, "small")
 
     standard_start(run, 1, averaging=0, offset=0, step_limit=256, radius=3200, overlap=64,
                    initial_setting=0)
@@ -849,7 +1006,18 @@ def run_extremes(pool):
     run.run_block(7, during=lambda: run.configure(averaging=0, offset=zero_offset, radius=zero_radius,
                                                    overlap=255))
     run.run_block(zero_block, during=lambda: run.configure(offset=negative_offset, radius=negative_radius))
-    run.run_block(negative_block, during=lambda: run.configure(offset=64, radius=262143, overlap=64))
+    run.run_block(negative_block, during=lambda: run.configure(averaging=1, offset=small_offset,
+                                                                radius=small_radius))
+
+    # Small positive curvature at L = 2, through the first full windows: the
+    # running curvature sum stays a few units above zero and the step below
+    # the limit, so every entry added and taken off shows in the step
+    for n in range(4):
+        during = None
+        if n == 3:
+            def during():
+                run.configure(averaging=0, offset=64, radius=262143, overlap=64)
+        run.run_block(small_block, during=during)
 
     # Saturated costs: the largest radius, then a full-scale input
     run.run_block(8, during=lambda: run.write(RADIUS, 3200))
