@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# layout.mk : layout stages of cd_tracker up to placement
+# layout.mk : layout stages of cd_tracker
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -12,11 +12,14 @@ OPENROAD_EXE      ?= openroad
 LAYOUT_TOOL_FLAGS ?=
 SYNTH_NETLIST     ?= build/synth/cd_tracker.v
 SDC_FUNC          ?= constraints/cd_tracker_func.sdc
-LAYOUT_SDC_FILES  ?= $(SDC_FUNC) $(SDC_COMMON)
+SDC_SHIFT         ?= constraints/cd_tracker_shift.sdc
+LAYOUT_SDC_FILES  ?= $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 PYTHON            ?= python3
+PICTURE_EXE       ?= openroad
+GDS_PYTHON        ?= $(or $(PYTHON_EXE),python3)
 
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-              SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC)
+              SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
 
 # One stage: the script of that name, its log, and the database it saves.
 define layout_stage
@@ -52,6 +55,14 @@ $(eval $(call layout_stamp,power,flow/power.tcl))
 $(eval $(call layout_stamp,scan_swap,flow/scan_swap.tcl))
 $(eval $(call layout_stamp,global_place,flow/global_place.tcl))
 $(eval $(call layout_stamp,detail_place,flow/detail_place.tcl flow/scan_stitch.tcl))
+$(eval $(call layout_stamp,corners,flow/corners.tcl))
+$(eval $(call layout_stamp,cts,flow/cts.tcl))
+$(eval $(call layout_stamp,route,flow/route.tcl))
+$(eval $(call layout_stamp,eco,flow/eco.tcl))
+$(eval $(call layout_stamp,finish,flow/finish.tcl))
+$(eval $(call layout_stamp,gds,flow/gds.py))
+$(eval $(call layout_stamp,picture,flow/picture.tcl))
+$(eval $(call layout_stamp,clock_report,scripts/clock_report.tcl))
 
 .PHONY: FORCE
 FORCE:
@@ -89,9 +100,57 @@ LAYOUT_PLACED := $(addprefix $(LAYOUT_DIR)/,placed.odb placed.def placed.v scan_
 $(LAYOUT_PLACED) &: $(call stamp,detail_place settings constraints) $(LAYOUT_DIR)/7_global.odb
 	$(call layout_stage,detail_place)
 
+$(LAYOUT_DIR)/8_cts.odb: $(call stamp,cts corners settings constraints) $(LAYOUT_DIR)/placed.odb
+	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/10_route.odb: $(call stamp,route corners settings constraints) $(LAYOUT_DIR)/8_cts.odb
+	$(call layout_stage,route)
+
+$(LAYOUT_DIR)/11_eco.odb: $(call stamp,eco corners settings constraints) $(LAYOUT_DIR)/10_route.odb
+	$(call layout_stage,eco)
+
+LAYOUT_FINAL := $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.v final.spef \
+                  reports/final_timing.rpt)
+
+$(LAYOUT_FINAL) &: $(call stamp,finish corners settings constraints) $(LAYOUT_DIR)/11_eco.odb
+	$(call layout_stage,finish)
+
+# ============================================================================
+# Stream and pictures
+# ============================================================================
+
+# The SRAM macros have no layout in the kit and stay empty cells, which the
+# sign-off takes as black boxes with their LEF pins.
+GDS_BLACK_BOXES := fakeregfile_128x64|fakeram7_64x28
+GDS_CELLS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS        := $(TECH_LEF) $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(MACRO_LEFS)
+
+$(LAYOUT_DIR)/final.gds: $(call stamp,gds) $(LAYOUT_DIR)/final.def
+	$(GDS_PYTHON) flow/gds.py --def $(LAYOUT_DIR)/final.def --top $(DESIGN) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --cells ,$(GDS_CELLS)) --black-box '$(GDS_BLACK_BOXES)' --out $@
+
+LAYOUT_PICTURES := $(addprefix $(LAYOUT_DIR)/reports/,layout.png layout_small.png)
+
+$(LAYOUT_PICTURES) &: $(call stamp,picture settings) $(LAYOUT_DIR)/final.def
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash \
+	  -log $(LAYOUT_DIR)/logs/picture.log flow/picture.tcl
+
+doc/layout.png: $(LAYOUT_DIR)/reports/layout_small.png
+	cp $< $@
+
 # ============================================================================
 # Checks
 # ============================================================================
+
+$(LAYOUT_DIR)/reports/clock_report.txt: $(call stamp,clock_report corners settings constraints) \
+                                        $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+	$(LAYOUT_ENV) CLOCK_DATABASE=$(LAYOUT_DIR)/final.odb CLOCK_SPEF=$(LAYOUT_DIR)/final.spef \
+	  CLOCK_REPORT=$@.new $(OPENROAD_EXE) $(LAYOUT_TOOL_FLAGS) -exit -no_splash \
+	  -log $(LAYOUT_DIR)/logs/clock_report.log scripts/clock_report.tcl
+	mv $@.new $@
 
 LAYOUT_CHECK_ARGS = --def $(LAYOUT_DIR)/placed.def --netlist $(SYNTH_NETLIST) \
                     --chains $(LAYOUT_DIR)/scan_chains.txt --settings flow/settings.tcl \
@@ -109,7 +168,8 @@ layout-vt-share: $(LAYOUT_DIR)/placed.v
 # ============================================================================
 
 .PHONY: layout layout-floorplan layout-pins layout-macros layout-taps layout-power \
-        layout-scan layout-global layout-clean
+        layout-scan layout-global layout-cts layout-route layout-eco layout-final layout-gds \
+        layout-picture layout-clocks layout-routed layout-clean
 layout:           $(LAYOUT_PLACED)
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 layout-pins:      $(LAYOUT_DIR)/2_pins.odb
@@ -118,6 +178,14 @@ layout-taps:      $(LAYOUT_DIR)/4_taps.odb
 layout-power:     $(LAYOUT_DIR)/5_power.odb
 layout-scan:      $(LAYOUT_DIR)/6_scan.odb
 layout-global:    $(LAYOUT_DIR)/7_global.odb
+layout-cts:       $(LAYOUT_DIR)/8_cts.odb
+layout-route:     $(LAYOUT_DIR)/10_route.odb
+layout-eco:       $(LAYOUT_DIR)/11_eco.odb
+layout-final:     $(LAYOUT_FINAL)
+layout-gds:       $(LAYOUT_DIR)/final.gds
+layout-picture:   $(LAYOUT_PICTURES) doc/layout.png
+layout-clocks:    $(LAYOUT_DIR)/reports/clock_report.txt
+layout-routed:    layout-gds layout-picture layout-clocks
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)

@@ -11,6 +11,7 @@ set platform_dir       $::env(FLOW_HOME)/platforms/asap7
 set layout_dir         $::env(LAYOUT_DIR)
 set synth_netlist      $::env(SYNTH_NETLIST)
 set sdc_func           $::env(SDC_FUNC)
+set sdc_shift          $::env(SDC_SHIFT)
 set thread_count       $::env(LAYOUT_THREADS)
 
 set tech_lef           $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -22,16 +23,22 @@ set macro_lefs         [list \
                           $platform_dir/lef/fakeregfile_128x64.lef \
                           $platform_dir/lef/fakeram7_64x28.lef]
 
-set liberty_files      {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                 OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib
-                 SIMPLE_%s_SS_nldm_211120.lib.gz} {
-    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+# SS times setup and FF hold. The macros have a typical view only, which
+# both corners take.
+set macro_liberty_files [list \
+                          $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
+                          $platform_dir/lib/NLDM/fakeram7_64x28.lib]
+foreach {corner variable} {SS liberty_files FF fast_liberty_files} {
+  set $variable {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib
+                   SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      lappend $variable $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    }
   }
+  lappend $variable {*}$macro_liberty_files
 }
-lappend liberty_files  $platform_dir/lib/NLDM/fakeregfile_128x64.lib \
-                       $platform_dir/lib/NLDM/fakeram7_64x28.lib
 
 set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN*}
 
@@ -115,3 +122,62 @@ set scan_flop_map {
                        DFFHQNx2 SDFHx2
                        DFFHQNx3 SDFHx3
 }
+
+# ============================================================================
+# Port buffers and clock tree
+# ============================================================================
+
+set port_buffer        BUFx4_ASAP7_75t_L
+
+# Clock pins may see 60 ps of slew at TT. The tree aims at four fifths of
+# the limit set here, which is for SS.
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_wire_layer   M5
+set clock_max_slew     55
+set clock_trunk_rule   clock_trunk
+set macro_clock_pins   {rclk wclk clk}
+set macro_clock_gate   ICGx4_ASAP7_75t_L
+set macro_clock_depth  3
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Margins over the estimated wires before routing, and smaller ones over
+# the extracted wires in the repair round after it
+set setup_margin       15
+set hold_margin        10
+set eco_setup_margin   5
+set eco_hold_margin    5
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# A share of every layer's tracks is held back from the global route for
+# pin access, vias and the trunks' wider spacing. Without it 0.9% of the
+# die was over capacity and the detailed route began with 4,900
+# violations. At 0.25 the tightest gcell stands at 103% and the route
+# begins with 4,500. Holding back more on M2 and M3 and less on M6 and M7
+# gained nothing.
+#                      layer  adjustment
+set global_route_adjustments {
+                       M2     0.25
+                       M3     0.25
+                       M4     0.25
+                       M5     0.25
+                       M6     0.25
+                       M7     0.25
+}
+set global_route_slack_floor -30
+set route_iterations   32
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# Each flavour has its own fillers, which the rows' implant types ask for
+set filler_masters     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                        FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules   $platform_dir/rcx_patterns.rules
