@@ -77,7 +77,7 @@ include tools/tools.mk
 include tools/sim.mk
 -include flow/layout.mk
 
-.PHONY: all synth synth-both bench early equivalence model-checks ci signoff clean
+.PHONY: all synth synth-both bench early equivalence model-checks ci signoff signoff-own-checks clean
 
 all: synth
 
@@ -157,8 +157,22 @@ ci: check-tools
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The whole flow to GDS, the whole sign-off, then the project's own checks;
+# the sign-off verdict is the target's result once the own checks have run
 signoff: synth
-	signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS)
+	$(MAKE) layout-routed
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) || status=$$?; \
+	$(MAKE) signoff-own-checks && exit $$status
+
+# The project's own checks on the final layout
+signoff-own-checks:
+	$(MAKE) layout-check
+	$(MAKE) layout-vt-share LAYOUT_VT_NETLIST=$(BUILD)/layout/final.v
+	$(MAKE) layout-clocks
+	$(PYTHON) scripts/clock_targets.py $(BUILD)/layout/reports/clock_report.txt
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/layout/final.v
+	$(MAKE) xcheck
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/layout/final.v
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_b* $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_early

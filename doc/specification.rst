@@ -372,6 +372,20 @@ and no port of it accepts a transfer then. Every clock gate but those of the
 holding registers is opened by its domain's synchronized reset, so every gated
 register with a reset sees it.
 
+11.1 Clock trees
+----------------
+
+Each clock has its own tree from its west-edge port. The macros' clock pins
+hang on the register tree of clk_core, three levels below the port, so that
+the banks are clocked a little ahead of their registers, which their one-cycle
+paths allow and which saves hold buffers at the bank inputs. The trunks carry
+a non-default rule of double spacing. At SS the targets are a skew of at most
+40 ps over the registers of each clock and an insertion delay of at most
+300 ps; the clock report of the final database is held to them.
+
+11.2 Modes and scan
+-------------------
+
 In mode func scan_en is 0. In mode shift scan_en is 1 and both clocks run at
 100 MHz from the tester, in phase. Twelve mux-D scan chains of SDFH flops, with
 lengths within 5%, are stitched by location after global placement. Each chain

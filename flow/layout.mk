@@ -160,8 +160,10 @@ LAYOUT_CHECK_ARGS = --def $(LAYOUT_DIR)/placed.def --netlist $(SYNTH_NETLIST) \
 layout-check: $(LAYOUT_PLACED)
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_CHECK_ARGS)
 
-layout-vt-share: $(LAYOUT_DIR)/placed.v
-	$(PYTHON) scripts/vt_share.py $(LAYOUT_DIR)/placed.v
+LAYOUT_VT_NETLIST ?= $(LAYOUT_DIR)/placed.v
+
+layout-vt-share: $(LAYOUT_VT_NETLIST)
+	$(PYTHON) scripts/vt_share.py $(LAYOUT_VT_NETLIST)
 
 # ============================================================================
 # Targets
