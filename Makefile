@@ -69,6 +69,8 @@ EQUIV_DIR      := $(BUILD)/equivalence
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 BENCH_CHECKS   ?= lock,design,bench,coverage,mutants
 BENCH_JOBS     ?= 8
+SIGNOFF_JOBS   ?= 10
+SIGNOFF_FLAGS  ?=
 
 export FLOW_HOME PDK_ROOT PLATFORM_DIR DESIGN BUTTERFLIES
 export SYNTH_NETLIST SDC_FUNC SDC_SHIFT
@@ -161,7 +163,7 @@ ci: check-tools
 # the sign-off verdict is the target's result once the own checks have run
 signoff: synth
 	$(MAKE) layout-routed
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(TOOL_THREADS) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) signoff-own-checks && exit $$status
 
 # The project's own checks on the final layout
