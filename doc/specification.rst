@@ -26,6 +26,15 @@ are given in the cd_tracker interface specification. The reference model
 (``model/cd_tracker_model.py``) is bit-exact at the ports and status
 registers and is the final word on every number below.
 
+1.1 Freeze
+----------
+
+The RTL (``rtl/`` and the macro models in ``models/``) is frozen as of commit
+91578aa, with BUTTERFLIES at 2. The outline is frozen with it, at 174.96 um by
+109.35 um (19,131.9 um2), and so is the south pin order file
+``flow/south_pins.txt``. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.
+
 2 Units and data flow
 =====================
 
@@ -257,7 +266,7 @@ before the write.
 
 The step, in 1/64 setting units, is
 
-    step = -sign(SG) x min(round(offset |SG| 32 / (L SK)), 64 limit)
+    step = -sign(SG) x min(round(offset abs(SG) 32 / (L SK)), 64 limit)
 
 where round is floor(x + 1/2) and limit is the STEP_LIMIT register. The step is
 0 when SG is 0. When SK is zero or negative the curvature cannot be trusted and
@@ -288,19 +297,19 @@ The block runs the steps below once per block. R is the filter's request
 latency and W its acknowledge latency, at most 32 and 256 cycles. The table
 gives both sizes of the butterfly array.
 
-============================================ ============ ============
+============================================ ============= =============
 Step                                         4 butterflies 2 butterflies
-============================================ ============ ============
-Request and 64 beats of ingest               64 + R       64 + R
-Forward transform, 9 stages x 2 passes       1,152        2,304
-Inverse transform, offset below              1,152        2,304
-Inverse transform, offset above              1,152        2,304
-Inverse transform, current setting           1,152        2,304
-Pipeline waits and cost reduction            at most 32   at most 32
-Loop update, including the division          at most 64   at most 64
-Coefficient table write, 256 rows            264          264
-Setting valid to acknowledge                 W            W
-============================================ ============ ============
+============================================ ============= =============
+Request and 64 beats of ingest               64 + R        64 + R
+Forward transform, 9 stages x 2 passes       1,152         2,304
+Inverse transform, offset below              1,152         2,304
+Inverse transform, offset above              1,152         2,304
+Inverse transform, current setting           1,152         2,304
+Pipeline waits and cost reduction            at most 32    at most 32
+Loop update, including the division          at most 64    at most 64
+Coefficient table write, 256 rows            264           264
+Setting valid to acknowledge                 W             W
+============================================ ============= =============
 
 The sum is at most 5,032 + R + W with 4 butterflies (5,320 at the maxima) and
 9,640 + R + W with 2 (9,928 at the maxima). Both sizes were synthesized at the

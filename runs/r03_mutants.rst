@@ -2,9 +2,9 @@
 .. r03_mutants.rst : mutant survivors and the tests that answer them
 .. ---------------------------------------------------------------------------
 
-======================================
+=======================================
 Run 3: mutants of the RTL and the bench
-======================================
+=======================================
 
 1 Runs
 ======
