@@ -191,3 +191,74 @@ layout-routed:    layout-gds layout-picture layout-clocks
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+HANDOFF_DIR       ?= build/handoff
+HANDOFF_CHECK_EXE ?= openroad
+HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/model_sdc
+
+# Stamp of the hand-off scripts, kept beside the views
+HANDOFF_STAMP := $(HANDOFF_DIR)/stamps/handoff.md5
+
+$(HANDOFF_STAMP): FORCE flow/handoff.tcl flow/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	@md5sum flow/handoff.tcl flow/handoff_sdc.tcl > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) \
+              HANDOFF_SDC=$(HANDOFF_MODEL_SDC)/$(notdir $(SDC_FUNC))
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN)_ss.lib \
+                   $(DESIGN)_ff.lib $(DESIGN).v $(DESIGN).spef south_pins.txt) \
+                 $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)))
+
+# The timing models are written from copies of the constraints without the
+# port driver, which would otherwise add its delay to every arc.
+$(HANDOFF_MODEL_SDC)/$(notdir $(SDC_FUNC)): $(HANDOFF_STAMP) $(call stamp,constraints)
+	tclsh flow/handoff_sdc.tcl $(HANDOFF_MODEL_SDC) $(SDC_FUNC) $(SDC_COMMON)
+
+$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_STAMP) $(call stamp,settings) $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=abstract $(OPENROAD_EXE) $(LAYOUT_TOOL_FLAGS) -exit -no_splash \
+	  -log $(HANDOFF_DIR)/logs/abstract.log flow/handoff.tcl
+
+# One corner a session, so that each model has its own corner's delays
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_STAMP) $(call stamp,settings) $(HANDOFF_MODEL_SDC)/$(notdir $(SDC_FUNC)) \
+                                $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=$(subst ss,SS,$(subst ff,FF,$*)) $(OPENROAD_EXE) $(LAYOUT_TOOL_FLAGS) \
+	  -exit -no_splash -log $(HANDOFF_DIR)/logs/model_$*.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/south_pins.txt: flow/south_pins.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The views are read back in OpenROAD and held to the die, the pin order
+# files and each other before the checksums are written.
+.PHONY: handoff handoff-clean
+handoff: $(HANDOFF_VIEWS)
+	$(HANDOFF_ENV) HANDOFF_VIEW=check $(HANDOFF_CHECK_EXE) -exit -no_splash \
+	  -log $(HANDOFF_DIR)/logs/check.log flow/handoff.tcl
+	cd $(HANDOFF_DIR) && md5sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) > MD5SUMS
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR)

@@ -1,0 +1,201 @@
+# ----------------------------------------------------------------------------
+# handoff.tcl : abstract and timing views for the top level
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+
+set view        $::env(HANDOFF_VIEW)
+set handoff_dir $::env(HANDOFF_DIR)
+file mkdir $handoff_dir
+
+set lef_file $handoff_dir/$design_name.lef
+set corners  {SS FF}
+
+proc liberty_file {corner} {
+  return $::handoff_dir/${::design_name}_[string tolower $corner].lib
+}
+
+# ============================================================================
+# Abstract
+# ============================================================================
+
+if {$view eq "abstract"} {
+  read_db $layout_dir/final.odb
+  write_abstract_lef -bloat_occupied_layers $lef_file.new
+
+  # Every layer in use is blocked over the whole block, M9 too, where the
+  # only shapes are the supply straps, which are also the pins. The M9
+  # blockage is taken out so that the top's straps can land on them.
+  set handle [open $lef_file.new]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set in_obstruction 0
+  set dropping 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set dropping [expr {$layer eq $grid_pin_layer}]
+      incr dropped $dropping
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set dropping 0
+    }
+    if {!$dropping} {
+      lappend kept $line
+    }
+  }
+  if {$dropped != 1} {
+    error "expected one $grid_pin_layer blockage in the abstract, found $dropped"
+  }
+  set handle [open $lef_file w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+  file delete $lef_file.new
+  exit
+}
+
+# ============================================================================
+# Timing model of one corner
+# ============================================================================
+
+# One corner a session: with both loaded, the fast model takes the slow
+# corner's clock-to-output delays.
+if {$view in $corners} {
+  if {$view eq "SS"} {
+    set corner_libraries $liberty_files
+  } else {
+    set corner_libraries $fast_liberty_files
+  }
+  source $platform_dir/liberty_suppressions.tcl
+  foreach file $corner_libraries {
+    read_liberty $file
+  }
+
+  read_db $layout_dir/final.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  read_spef $layout_dir/final.spef
+
+  write_timing_model -library_name ${design_name}_[string tolower $view] -cell_name $design_name \
+    [liberty_file $view]
+  exit
+}
+
+if {$view ne "check"} {
+  error "HANDOFF_VIEW is abstract, SS, FF or check, not '$view'"
+}
+
+# ============================================================================
+# Read-back check
+# ============================================================================
+
+# The views are read back as the top will read them, and held to the
+# routed database's die, the pin order files and each other.
+set failures {}
+proc fail {message} {
+  lappend ::failures $message
+  puts "FAIL: $message"
+}
+
+set signal_ports [lsort [concat [read_pin_order $south_pin_file] [read_pin_order $west_pin_file]]]
+
+set handle [open $layout_dir/final.def]
+set header [read $handle 4096]
+close $handle
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $header -> def_units]
+    || ![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $header -> x0 y0 x1 y1]} {
+  error "cannot read the die area of $layout_dir/final.def"
+}
+set die_width  [expr {double($x1 - $x0) / $def_units}]
+set die_height [expr {double($y1 - $y0) / $def_units}]
+
+# Abstract
+read_lef $tech_lef
+read_lef $lef_file
+set master [[ord::get_db] findMaster $design_name]
+if {$master eq "NULL"} {
+  error "$lef_file has no macro $design_name"
+}
+set width  [microns [$master getWidth]]
+set height [microns [$master getHeight]]
+if {abs($width - $die_width) > 1e-6 || abs($height - $die_height) > 1e-6} {
+  fail "abstract is $width x $height um, the die $die_width x $die_height um"
+}
+
+set lef_signals {}
+set lef_supplies {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    lappend lef_supplies [$mterm getName]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $grid_pin_layer} {
+          fail "supply pin [$mterm getName] has a shape on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  } else {
+    lappend lef_signals [$mterm getName]
+  }
+}
+if {[lsort $lef_signals] ne $signal_ports} {
+  fail "abstract has [llength $lef_signals] signal pins, the pin order files [llength $signal_ports]"
+}
+if {[lsort $lef_supplies] ne [lsort [list $power_net $ground_net]]} {
+  fail "abstract supply pins are '$lef_supplies'"
+}
+puts [format "abstract: %.3f x %.3f um, %d signal pins, supplies %s on %s" \
+        $width $height [llength $lef_signals] [join [lsort $lef_supplies] ,] $grid_pin_layer]
+
+# Timing models
+set clock_ports {clk_core clk_ring}
+foreach corner $corners {
+  set library_name ${design_name}_[string tolower $corner]
+  read_liberty [liberty_file $corner]
+  set cell [get_lib_cells -quiet $library_name/$design_name]
+  if {$cell eq ""} {
+    fail "[liberty_file $corner] has no cell $design_name"
+    continue
+  }
+  set bits {}
+  set clocks {}
+  foreach port [get_lib_pins $library_name/$design_name/*] {
+    if {[$port is_bus]} {
+      continue
+    }
+    lappend bits [get_name $port]
+    if {[get_property $port is_clock]} {
+      lappend clocks [get_name $port]
+    }
+  }
+  if {[lsort $bits] ne $signal_ports} {
+    fail "$library_name has [llength $bits] pins, the pin order files [llength $signal_ports]"
+  }
+  if {[lsort $clocks] ne $clock_ports} {
+    fail "$library_name has clock pins '$clocks', not '$clock_ports'"
+  }
+
+  # The core clock's minimum period tells the corners apart
+  set handle [open [liberty_file $corner]]
+  set text [read $handle]
+  close $handle
+  set start [string first "pin(\"clk_core\")" $text]
+  if {$start < 0 || ![regexp -start $start {minimum_period;\s*rise_constraint\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
+                        $text -> period($corner)]} {
+    fail "$library_name has no minimum period on clk_core"
+    set period($corner) 0
+  }
+  puts [format "%s: %d pins, clocks %s, minimum period %.1f ps" $library_name [llength $bits] \
+          [join $clocks ,] $period($corner)]
+}
+if {[info exists period(SS)] && [info exists period(FF)] && !($period(SS) > $period(FF))} {
+  fail "the SS model is no slower than the FF model ($period(SS) against $period(FF) ps)"
+}
+
+if {[llength $failures] > 0} {
+  error "hand-off views: [llength $failures] check(s) failed"
+}
+puts "hand-off views: all checks passed"
