@@ -66,8 +66,8 @@ Open:
   are estimates.
 - Three mutants survive because they cannot change any output; runs/ gives
   the argument for each.
-- The hand-off views (LEF, Liberty per corner) and the integration notes are
-  not yet built or written.
+- The hand-off views (`make handoff`) are built from the routed database and
+  read back, but no top level has been built with them yet.
 
 ## Documents
 
@@ -75,6 +75,7 @@ Open:
   bank mapping, loop law, pipeline, clocks and resets, floorplan and sizes).
 - `doc/interface.rst`: ports, ring registers, protocols and resets.
 - `doc/design_review.rst`: the review table of the plan.
+- `doc/integration.rst`: integration notes for the chip's top level.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: the tools of the flow, their versions and which tool
   runs each step. Everything that names a tool stands in `tools/`.
@@ -96,5 +97,6 @@ checks, the early sign-off on the placed DEF, the floorplan and scan target
 check, the SLVT share and the equivalence proof of the placed netlist.
 
 Other targets: `make synth` (add `BUTTERFLIES=4` for the other size),
-`make layout` (through placement), `make signoff` (the whole flow and the
-whole sign-off, outside CI). `build/` holds every result and is not committed.
+`make layout` (through placement), `make layout-routed` (to GDS),
+`make handoff` (the hand-off views), `make signoff` (the whole flow, the whole
+sign-off and the own checks, outside CI). `build/` holds every result and is not committed.
