@@ -84,8 +84,77 @@ if {$view in $corners} {
   exit
 }
 
+# ============================================================================
+# Model figures of one corner
+# ============================================================================
+
+# The model is instantiated alone in a wrapper, with sharp clock edges at its
+# pins and the constraints' output load. Every port is timed at zero delay
+# against both clocks, so that each output's arrival is its clock-to-output
+# delay and each input shows the setup and hold that the model asks for.
+if {[regexp {^report_(SS|FF)$} $view -> corner]} {
+  set output_load_ff 4
+  set report_dir $handoff_dir/reports
+  file mkdir $report_dir
+  read_lef $tech_lef
+  read_lef $lef_file
+  read_liberty [liberty_file $corner]
+
+  set handle [open $handoff_dir/$design_name.v]
+  set netlist [read $handle]
+  close $handle
+  set declarations [regexp -all -inline -line {^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+)\s*;} $netlist]
+  set names {}
+  set lines {}
+  set connections {}
+  foreach {match direction range name} $declarations {
+    lappend names $name
+    lappend lines "  $direction $range $name;"
+    lappend connections ".$name\($name\)"
+  }
+  set wrapper $report_dir/wrapper_[string tolower $corner].v
+  set handle [open $wrapper w]
+  puts $handle "module wrapper ([join $names ", "]);"
+  puts $handle [join $lines "\n"]
+  puts $handle "  $design_name u_block ([join $connections ", "]);"
+  puts $handle "endmodule"
+  close $handle
+  read_verilog $wrapper
+  link_design wrapper
+
+  set clock_ports {clk_core clk_ring}
+  create_clock -name clk_core -period 1000 [get_ports clk_core]
+  create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+  set_clock_groups -asynchronous -group clk_core -group clk_ring
+  set_propagated_clock [all_clocks]
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni $clock_ports} {
+      lappend data_inputs $port
+    }
+  }
+  foreach clock $clock_ports {
+    set_input_delay  0 -clock $clock -add_delay $data_inputs
+    set_output_delay 0 -clock $clock -add_delay [all_outputs]
+  }
+  set_load $output_load_ff [all_outputs]
+
+  set report $report_dir/model_[string tolower $corner].txt
+  set handle [open $report w]
+  puts $handle "Model $design_name at $corner, ports at zero delay, $output_load_ff fF on each output"
+  close $handle
+  foreach port {setting_valid setting_value[19] tap_req tap_ready coef_valid coef_data[0] ring_out_valid scan_out[0]} {
+    report_checks -path_delay min_max -to [get_ports $port] -digits 1 >> $report
+  }
+  foreach port {setting_ack tap_valid tap_last tap_data[0] ring_in_valid scan_in[0] scan_in[11] rst_core_n} {
+    report_checks -path_delay min_max -from [get_ports $port] -digits 1 >> $report
+  }
+  report_checks -path_delay max -to [all_outputs] -format end -group_path_count 1000 -digits 1 >> $report
+  exit
+}
+
 if {$view ne "check"} {
-  error "HANDOFF_VIEW is abstract, SS, FF or check, not '$view'"
+  error "HANDOFF_VIEW is abstract, SS, FF, report_SS, report_FF or check, not '$view'"
 }
 
 # ============================================================================

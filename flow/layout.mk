@@ -232,6 +232,13 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_STAMP) $(call stamp,settings) $(HANDOF
 	$(HANDOFF_ENV) HANDOFF_VIEW=$(subst ss,SS,$(subst ff,FF,$*)) $(OPENROAD_EXE) $(LAYOUT_TOOL_FLAGS) \
 	  -exit -no_splash -log $(HANDOFF_DIR)/logs/model_$*.log flow/handoff.tcl || { rm -f $@; exit 1; }
 
+# Clock-to-output, setup and hold of each model, read as a top would read them
+$(HANDOFF_DIR)/reports/model_%.txt: $(HANDOFF_STAMP) $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN).lef \
+                                    $(HANDOFF_DIR)/$(DESIGN).v
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=report_$(subst ss,SS,$(subst ff,FF,$*)) $(HANDOFF_CHECK_EXE) -exit -no_splash \
+	  -log $(HANDOFF_DIR)/logs/report_$*.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
 $(HANDOFF_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -252,10 +259,11 @@ $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The views are read back in OpenROAD and held to the die, the pin order
-# files and each other before the checksums are written.
+# The views are read back in the open OpenROAD, as a top built with other
+# tools would read them, and held to the die, the pin order files and each
+# other before the checksums are written.
 .PHONY: handoff handoff-clean
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/reports/model_ss.txt $(HANDOFF_DIR)/reports/model_ff.txt
 	$(HANDOFF_ENV) HANDOFF_VIEW=check $(HANDOFF_CHECK_EXE) -exit -no_splash \
 	  -log $(HANDOFF_DIR)/logs/check.log flow/handoff.tcl
 	cd $(HANDOFF_DIR) && md5sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) > MD5SUMS
