@@ -20,7 +20,10 @@ routed layout of run 4.
 Figures below come from run 4 (runs/r04_first_signoff.rst), one `make signoff`
 on a clean checkout of commit 565a322, unless a row names another run. The
 sign-off command gave **SIGNOFF OPEN**: 27 checks passed and one item is open,
-the locked throughput goal. The design is therefore **not signed off**.
+the locked throughput goal. The design is therefore **not signed off**. Run 5
+(runs/r05_repeat_and_views.rst) repeated the same flow on a clean checkout of
+commit c8bc6ad, which adds only the hand-off views to 565a322, on a
+new build machine, and gave the same verdict and figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -67,7 +70,9 @@ Open:
 - Three mutants survive because they cannot change any output; runs/ gives
   the argument for each.
 - The hand-off views (`make handoff`) are built from the routed database and
-  read back, but no top level has been built with them yet.
+  read back, and their timing models are reported (run 5), but no top level
+  has been built with them yet, and the models have not been compared with
+  flat timing.
 
 ## Documents
 
