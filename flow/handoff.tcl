@@ -153,8 +153,61 @@ if {[regexp {^report_(SS|FF)$} $view -> corner]} {
   exit
 }
 
+# ============================================================================
+# Port slacks, model and flat
+# ============================================================================
+
+# Both sessions read the same constraints, with the port budgets counted from
+# the clock edge at the block's pins, as a top sees them. The flat session
+# times the routed netlist with its parasitics, and the model session the
+# timing model alone. A model that serves the top gives each port the slack of
+# the flat block.
+proc write_port_slacks {file} {
+  set ::clock_tree_built 0
+  read_sdc $::env(HANDOFF_SDC)
+  set_propagated_clock [all_clocks]
+
+  set handle [open $file w]
+  puts $handle "# port setup_slack_ps hold_slack_ps"
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_name $port]
+    if {$name in {clk_core clk_ring}} {
+      continue
+    }
+    puts $handle "$name [get_property $port slack_max] [get_property $port slack_min]"
+  }
+  close $handle
+}
+
+if {[regexp {^ports_(model|flat)_(SS|FF)$} $view -> side corner]} {
+  file mkdir $handoff_dir/reports
+  if {$corner eq "SS"} {
+    set corner_libraries $liberty_files
+  } else {
+    set corner_libraries $fast_liberty_files
+  }
+  source $platform_dir/liberty_suppressions.tcl
+  foreach file $corner_libraries {
+    read_liberty $file
+  }
+
+  if {$side eq "flat"} {
+    read_db $layout_dir/final.odb
+    read_spef $layout_dir/final.spef
+  } else {
+    read_lef $tech_lef
+    read_lef $lef_file
+    read_liberty [liberty_file $corner]
+    read_verilog $handoff_dir/reports/wrapper_[string tolower $corner].v
+    link_design wrapper
+  }
+  write_port_slacks $handoff_dir/reports/ports_${side}_[string tolower $corner].txt
+  exit
+}
+
 if {$view ne "check"} {
-  error "HANDOFF_VIEW is abstract, SS, FF, report_SS, report_FF or check, not '$view'"
+  error "HANDOFF_VIEW is abstract, SS, FF, report_SS, report_FF, ports_model_SS, ports_flat_SS,\
+         ports_model_FF, ports_flat_FF or check, not '$view'"
 }
 
 # ============================================================================

@@ -239,6 +239,37 @@ $(HANDOFF_DIR)/reports/model_%.txt: $(HANDOFF_STAMP) $(HANDOFF_DIR)/$(DESIGN)_%.
 	$(HANDOFF_ENV) HANDOFF_VIEW=report_$(subst ss,SS,$(subst ff,FF,$*)) $(HANDOFF_CHECK_EXE) -exit -no_splash \
 	  -log $(HANDOFF_DIR)/logs/report_$*.log flow/handoff.tcl || { rm -f $@; exit 1; }
 
+# Port slacks of each model and of the flat block under the same constraints
+$(HANDOFF_DIR)/reports/ports_model_%.txt: $(HANDOFF_DIR)/reports/model_%.txt \
+                                          $(HANDOFF_MODEL_SDC)/$(notdir $(SDC_FUNC))
+	$(HANDOFF_ENV) HANDOFF_VIEW=ports_model_$(subst ss,SS,$(subst ff,FF,$*)) $(HANDOFF_CHECK_EXE) -exit \
+	  -no_splash -log $(HANDOFF_DIR)/logs/ports_model_$*.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/reports/ports_flat_%.txt: $(HANDOFF_STAMP) $(HANDOFF_MODEL_SDC)/$(notdir $(SDC_FUNC)) \
+                                         $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(HANDOFF_ENV) HANDOFF_VIEW=ports_flat_$(subst ss,SS,$(subst ff,FF,$*)) $(OPENROAD_EXE) $(LAYOUT_TOOL_FLAGS) \
+	  -exit -no_splash -log $(HANDOFF_DIR)/logs/ports_flat_$*.log flow/handoff.tcl || { rm -f $@; exit 1; }
+
+# A model may differ from the flat block by 2 ps at a port, a tenth of what a
+# port driver counted into its arcs would add. Three groups of ports are
+# reported but not judged, because the model cannot carry their constraint:
+# the reset pins and scan_in[0] to scan_in[6] reach their registers only under
+# set_max_delay -ignore_clock_latency (the reset bound, and the crossing from
+# the core budget into the chains that begin on clk_ring), and scan_en is held
+# by case analysis and has no arc.
+PORT_SLACK_TOLERANCE_PS := 2
+PORT_SLACK_EXEMPT       := 'rst_(core|ring)_n' 'scan_en' 'scan_in\[[0-6]\]'
+
+$(HANDOFF_DIR)/reports/ports_%.check: $(HANDOFF_DIR)/reports/ports_model_%.txt \
+                                      $(HANDOFF_DIR)/reports/ports_flat_%.txt scripts/compare_port_slacks.py
+	python3 scripts/compare_port_slacks.py --label $* --tolerance-ps $(PORT_SLACK_TOLERANCE_PS) \
+	  $(addprefix --exempt ,$(PORT_SLACK_EXEMPT)) \
+	  --model $(HANDOFF_DIR)/reports/ports_model_$*.txt --flat $(HANDOFF_DIR)/reports/ports_flat_$*.txt > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
 $(HANDOFF_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -263,7 +294,10 @@ $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 # tools would read them, and held to the die, the pin order files and each
 # other before the checksums are written.
 .PHONY: handoff handoff-clean
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/reports/model_ss.txt $(HANDOFF_DIR)/reports/model_ff.txt
+HANDOFF_REPORTS := $(foreach corner,ss ff,$(addprefix $(HANDOFF_DIR)/reports/, \
+                     model_$(corner).txt ports_model_$(corner).txt ports_flat_$(corner).txt ports_$(corner).check))
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	$(HANDOFF_ENV) HANDOFF_VIEW=check $(HANDOFF_CHECK_EXE) -exit -no_splash \
 	  -log $(HANDOFF_DIR)/logs/check.log flow/handoff.tcl
 	cd $(HANDOFF_DIR) && md5sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) > MD5SUMS
