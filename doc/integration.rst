@@ -46,7 +46,18 @@ south_pins.txt           South pin order, west to east
 MD5SUMS                  Checksums of the files above
 reports/model_ss.txt     Clock-to-output, setup and hold of the SS model
 reports/model_ff.txt     The same for the FF model
+reports/ports_ss.check   Each port's slack in the SS model against the flat
+                         block
+reports/ports_ff.check   The same at FF
 ======================== ======================================================
+
+Before the read-back below, each model is timed against the flat block. The
+routed netlist with its parasitics and the model alone are both timed with the
+functional constraints, the port budgets counted from the clock edge at the
+block's pins, and the setup and hold slack of every port is compared. The
+target fails where a model differs from the flat block by more than 2 ps at a
+port. It was seen to fail on the SS model compared against the flat block at
+FF, and on a table with an unreadable line.
 
 The target ends by reading the abstract back in OpenROAD and both models with
 OpenROAD's timer. It fails unless the abstract has the size of the routed die,
@@ -80,6 +91,15 @@ clk_core to coef_data[0], late (ps)              374.9        209.7
 setting_ack setup, hold at the pin (ps)          30.0, 124.2  -11.9, 92.4
 tap_data[0] setup, hold at the pin (ps)          -63.3, 136.4 -50.6, 93.2
 ================================================ ============ ============
+
+In run 5 the two models matched the flat block within 0.8 ps at SS and 0.5 ps
+at FF on each of 844 port slacks, and were nowhere more than 0.01 ps more
+optimistic than it. With
+the budgets counted from the clock edge at the block's pins rather than from
+the mean arrival at its registers, the flat block has -19.3 ps of setup slack
+at ``coef_valid`` and -173.7 ps of hold slack at ``tap_data[192]`` at SS. These
+show the clock latency that the top must allow for, as section 5 describes,
+and are not faults of the models.
 
 3 Outline and pins
 ==================
@@ -265,8 +285,12 @@ The points below are not expected from a plain Liberty view.
   meaning in mode func.
 * The reset pins have setup checks only, because their hold is false in the
   block's constraints.
-* The model leaves out the block's exceptions that end with ``-to``, which
-  cover only the crossings between its two clocks inside the block.
+* The block bounds its reset pins, and the crossings between its two clocks,
+  by maximum delays that ignore clock latency, which a Liberty model cannot
+  carry. At the reset pins, and at ``scan_in[0]`` to ``scan_in[6]``, whose
+  chains begin on clk_ring, the models therefore read 75 to 204 ps more setup
+  slack than the flat block. The comparison of section 2 reports these ports
+  without judging them. The top must bound the reset wires itself.
 
 11 Open points
 ==============
@@ -276,9 +300,10 @@ The points below are not yet signed off or not yet checked.
 * The block is not signed off. The whole sign-off of run 5 passed every check
   but the throughput goal, which stands on the pending list at 9,907 cycles,
   within the accepted 11,000 for two butterflies but over the locked 6,000.
-* The models have not been compared with flat timing of the block at a top.
-  Hold inside a block has read a few picoseconds worse flat than alone, so the
-  top should time the block's ports flat once before its own sign-off.
+* The models were compared with flat timing of the block alone, not inside a
+  top. Hold inside a block can read a few picoseconds worse flat at a top than
+  alone, so the top should time the block's ports flat once before its own
+  sign-off.
 * No typical model is written. A top whose sign-off has a typical corner needs
   one, from the same script.
 * The share of the IR-drop limit between the levels is not yet agreed

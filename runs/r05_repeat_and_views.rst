@@ -72,10 +72,26 @@ setting_ack setup, hold (ps)                30.0, 124.2  -11.9, 92.4
 tap_data[0] setup, hold (ps)                -63.3, 136.4 -50.6, 93.2
 =========================================== ============ ============
 
+Each model was then timed against the flat block, port by port, under the
+functional constraints with the budgets counted from the clock edge at the
+block's pins::
+
+    port slack comparison ss: 844 slacks of 432 ports, largest difference -0.8 ps (coef_data[43] setup), tolerance 2.0 ps
+    port slack comparison ff: 844 slacks of 432 ports, largest difference -0.5 ps (coef_data[26] setup), tolerance 2.0 ps
+
+The first comparison, with no port exempt, failed at the reset pins (the SS
+model 204 ps more optimistic at rst_core_n), at scan_in[0] to scan_in[6] (up
+to 124 ps) and at scan_en. These ports reach their registers only under
+maximum delays that ignore clock latency, or are held by case analysis, which
+a Liberty model cannot carry. They are now reported without being judged, and
+the integration notes tell the top to bound the reset wires itself. The
+comparison also failed on the SS model set against the flat block at FF, on a
+table with an unreadable line, and on an exemption that matched no port.
+
 4 Not checked
 =============
 
 The same as run 4: macro paths, power and IR drop rest on typical-only macro
 views, the drc check ran on 40 of 198 windows, and the rtl check left 387 of
-23,542 compare points to random cycles. The models have not been compared with
-flat timing of the block inside a top.
+23,542 compare points to random cycles. The models were compared with flat
+timing of the block alone, not inside a top.

@@ -70,9 +70,10 @@ Open:
 - Three mutants survive because they cannot change any output; runs/ gives
   the argument for each.
 - The hand-off views (`make handoff`) are built from the routed database and
-  read back, and their timing models are reported (run 5), but no top level
-  has been built with them yet, and the models have not been compared with
-  flat timing.
+  read back, and each timing model matches flat timing of the block within
+  0.8 ps at every port that it can represent (run 5). No top level has been
+  built with them yet, and a Liberty model cannot carry the maximum delays
+  that bound the reset pins, so the top must bound those wires itself.
 
 ## Documents
 
