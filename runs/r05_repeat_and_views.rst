@@ -92,6 +92,9 @@ table with an unreadable line, and on an exemption that matched no port.
 =============
 
 The same as run 4: macro paths, power and IR drop rest on typical-only macro
-views, the drc check ran on 40 of 198 windows, and the rtl check left 387 of
-23,542 compare points to random cycles. The models were compared with flat
+views, and the rtl check left 387 of 23,542 compare points to random cycles.
+The drc check of the whole run drew 40 of the die's 198 windows. Four more
+draws of 40 windows, by ``signoff run --only drc --seed N`` with N from 1 to 4
+on the same GDS, passed too. Which windows the draws share was not read, so
+the part of the die that the five draws cover is not known. The models were compared with flat
 timing of the block alone, not inside a top.
