@@ -57,7 +57,8 @@ functional constraints, the port budgets counted from the clock edge at the
 block's pins, and the setup and hold slack of every port is compared. The
 target fails where a model differs from the flat block by more than 2 ps at a
 port. It was seen to fail on the SS model compared against the flat block at
-FF, and on a table with an unreadable line.
+FF, on a table with an unreadable line, and on an exemption that matched no
+port.
 
 The target ends by reading the abstract back in OpenROAD and both models with
 OpenROAD's timer. It fails unless the abstract has the size of the routed die,
@@ -94,12 +95,11 @@ tap_data[0] setup, hold at the pin (ps)          -63.3, 136.4 -50.6, 93.2
 
 In run 5 the two models matched the flat block within 0.8 ps at SS and 0.5 ps
 at FF on each of 844 port slacks, and were nowhere more than 0.01 ps more
-optimistic than it. With
-the budgets counted from the clock edge at the block's pins rather than from
-the mean arrival at its registers, the flat block has -19.3 ps of setup slack
-at ``coef_valid`` and -173.7 ps of hold slack at ``tap_data[192]`` at SS. These
-show the clock latency that the top must allow for, as section 5 describes,
-and are not faults of the models.
+optimistic than it. With the budgets counted from the clock edge at the
+block's pins rather than from the mean arrival at its registers, the flat
+block has -19.3 ps of setup slack at ``coef_valid`` and -173.7 ps of hold
+slack at ``tap_data[192]`` at SS. These show the clock latency that the top
+must allow for, as section 5 describes, and are not faults of the models.
 
 3 Outline and pins
 ==================
