@@ -166,7 +166,8 @@ signoff: synth
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) signoff-own-checks && exit $$status
 
-# The project's own checks on the final layout
+# The project's own checks on the final layout, and the hand-off views with
+# their read-back and their comparison against flat timing
 signoff-own-checks:
 	$(MAKE) layout-check
 	$(MAKE) layout-vt-share LAYOUT_VT_NETLIST=$(BUILD)/layout/final.v
@@ -175,6 +176,7 @@ signoff-own-checks:
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) xcheck
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/layout/final.v
+	$(MAKE) handoff
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_b* $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_early

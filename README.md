@@ -105,4 +105,4 @@ check, the SLVT share and the equivalence proof of the placed netlist.
 Other targets: `make synth` (add `BUTTERFLIES=4` for the other size),
 `make layout` (through placement), `make layout-routed` (to GDS),
 `make handoff` (the hand-off views), `make signoff` (the whole flow, the whole
-sign-off and the own checks, outside CI). `build/` holds every result and is not committed.
+sign-off, the own checks and the hand-off views, outside CI). `build/` holds every result and is not committed.
