@@ -38,6 +38,13 @@ share (7.80%), clock targets (clk_core skew 24.8 ps and insertion 254.1 ps,
 clk_ring 7.1 ps and 158.2 ps), the scan shift simulation of final.v and the
 four-state check on the RTL and on final.v.
 
+A second ``make signoff``, without ``--record``, ran on a clean checkout of
+commit 0fcd942, in which the target also builds the hand-off views and
+compares the models with flat timing. It took 14 minutes 20 seconds and gave
+the same verdict, with the record check passed (every figure within 2% of
+runs/signoff.csv), so 27 checks passed. Its own checks, the hand-off read-back
+and the model comparison below all passed.
+
 3 Hand-off views
 ================
 
