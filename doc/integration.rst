@@ -272,7 +272,7 @@ must treat them in the same way.
 The models are of mode func only. Mode shift has no model, and is timed flat
 at the top from the netlist, the parasitics (read with ``read_spef -path`` on
 the block's instance) and the block's shift constraints, which source the
-sign-off command's helper for the mean clock arrival.
+sign-off command's procedures for the mean clock arrival.
 
 The points below are not expected from a plain Liberty view.
 
