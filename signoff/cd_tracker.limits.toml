@@ -88,6 +88,16 @@ output_ns = [0.0, 4.5]
 # Throughput
 # ---------------------------------------------------------------------------
 
+# The first synthesis chose two butterflies by the sizing rule, for which the
+# requirements accept about 11,000 cycles per block in place of 6,000
 [[goal]]
 figure = "bench_block_cycles"
-max    = 6000
+max    = 11000
+
+# ---------------------------------------------------------------------------
+# Outline, frozen with the RTL (174.96 x 109.35 um)
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 19132
