@@ -47,12 +47,12 @@ Unit                  Function
 tap_ingest            Block request, beat handshake, sign extension, 8 row writes a beat
 bank_memory (x8)      fakeregfile_128x64 with its address, read and write registers
 permutation_network   Read crossbar from 8 banks to the butterflies, write crossbar back
-butterfly (x4)        Radix-2 butterfly with a 14x12 complex multiplier on each input
+butterfly (x2)        Radix-2 butterfly with a 14x12 complex multiplier on each input
 stage_sequencer       Block sequence, pass and stage control, bank mapping, addresses
 coefficient_generator Eight lookup lanes with quarter-wave tables and interpolation
 chirp_accumulator     Quadratic phase for four consecutive frequencies per accumulator
 coefficient_port      Filter coefficient table write, four coefficients per cycle
-cost_lane (x8)        Constant-modulus error, overlap mask, 40-bit saturating sum
+cost_lane (x4)        Constant-modulus error, overlap mask, 40-bit saturating sum
 loop_filter           Gradient, curvature, history, step division, clamp, setting port
 history_memory (x2)   fakeram7_64x28 for the gradient and the curvature history
 ring_node             Register ring node and register file on clk_ring
@@ -63,9 +63,15 @@ sync_cell             Two-flop synchronizer
 reset_sync            Reset synchronizer
 ===================== ====================================================================
 
-The number of butterflies is the parameter ``BUTTERFLIES`` (4 or 2) of the top
-level, 2 by the sizing rule of section 9. Cycle counts below are for 4 unless
-stated; with 2 every pass takes twice as long.
+The number of butterflies is the parameter ``BUTTERFLIES`` (2 or 4) of the top
+level, set to 2 by the sizing rule of section 9. The butterflies, the network's
+butterfly side and the cost lanes (section 7) scale with it. The eight banks
+and the eight lookup lanes of the coefficient generator keep their full size at
+either value. The banks hold the whole block and its working copy. The chirp
+accumulator gives the eight chirps of a quad at once, which the network spreads
+over the two cycles of the quad (section 6.2), and the table write takes four
+coefficients a cycle. Figures per cycle and per pass below are for two
+butterflies unless stated. With four, a quad takes one cycle instead of two.
 
 3 Number formats
 ================
@@ -186,15 +192,19 @@ bijection.
 6.2 Access patterns
 -------------------
 
-Every cycle of a pass reads four rows and, nine cycles later, writes the same
-four rows. The four rows are base + span(D, E) for two row bits D and E, so
-their banks are bank(base) + span(bank(D), bank(E)), which are four distinct
-banks exactly when bank(D) and bank(E) are non-zero and differ. The table below
-gives D and E for every stage; each pair passes that test. A beat of ingest
-writes the rows 4b to 4b + 3 of both polarizations, whose banks are
-bank(4b) + span(001, 010, 100), all eight. No bank port therefore takes two
-accesses in one cycle. The read and write ports of a bank are separate, and the
-testbench's assertions check that each port sees at most one request a cycle.
+A pass takes the 256 rows of one polarization as 64 quads of four rows. Each
+quad takes two cycles, and each cycle reads two of its rows and, nine cycles
+later, writes the same two rows. The four rows of a quad are base + span(D, E)
+for two row bits D and E, so their banks are bank(base) + span(bank(D),
+bank(E)), which are four distinct banks exactly when bank(D) and bank(E) are
+non-zero and differ. The table below gives D and E for every stage, and every
+stage passes that test. The rows of one cycle are therefore in distinct banks,
+with two butterflies and with four. A beat of ingest writes the rows 4b to
+4b + 3 of both polarizations, whose banks are bank(4b) + span(001, 010, 100),
+all eight. No bank port therefore takes two accesses in one cycle. The read and
+write ports of a bank are separate, and assertions in the sequencer and the
+network check in every testbench run that each port sees at most one request a
+cycle.
 
 The table below gives the row bits of each stage.
 
@@ -211,26 +221,36 @@ Inverse             2 to 7      D = r(s-1), E = r0   non-zero, not 001
 Inverse             8           D = r7, E = r1       001, 010
 =================== =========== ==================== ================
 
-In a stage with D, the lower rows A = base and B = base + E pair with A + D and
-B + D; butterflies 0 and 1 take word 0 and word 1 of A and A + D, and
-butterflies 2 and 3 those of B and B + D. In the stages with E0 and E1
-(h = 1), butterfly j takes both words of row base + j0 E0 + j1 E1, where j0 and
-j1 are the bits of j. The base of quad t (0 to 63) places the bits of t, lowest
-first, into the six row bits that D and E leave free. In inverse stage 0 the
-bits of t go to r5 down to r0 instead, so that quad t holds bins 4t to 4t + 3
-and 4t + 256 to 4t + 259, and butterfly j takes bins 4t + j and 4t + j + 256.
+The four pairs of a quad are numbered j = 0 to 3. In a stage with D, the lower
+rows A = base and B = base + E pair with A + D and B + D. Pairs 0 and 1 take
+word 0 and word 1 of A and A + D, and pairs 2 and 3 those of B and B + D. In
+the stages with E0 and E1 (h = 1), pair j takes both words of row
+base + j0 E0 + j1 E1, where j0 and j1 are the bits of j. The base of quad t
+(0 to 63) places the bits of t, lowest first, into the six row bits that D and
+E leave free. In inverse stage 0 the bits of t go to r5 down to r0 instead, so
+that quad t holds bins 4t to 4t + 3 and 4t + 256 to 4t + 259, and pair j takes
+bins 4t + j and 4t + j + 256. Its chirps come from lookup lanes j (input a) and
+4 + j (input b).
 
-With two butterflies, quad t takes two cycles: rows A and A + D (or the first
-two rows of an E0, E1 quad) in the first and the others in the second.
+Butterfly k takes pair k in the first cycle of a quad and pair k + 2 in the
+second. The first cycle thus holds rows A and A + D (or the first two rows of
+an E0, E1 quad) and the second the other two. With four butterflies, butterfly
+j takes pair j and the quad takes one cycle.
+
+In each cycle of a pass the read crossbar takes four of the sixteen words in
+the banks' read registers to the butterfly inputs, and the write crossbar takes
+the four butterfly outputs to the write registers of two banks. With four
+butterflies both crossbars carry eight words a cycle.
 
 6.3 Pass schedule
 -----------------
 
-A pass is one stage of one polarization, 64 cycles. Stages alternate
-polarizations, X then Y, so a row written by one pass is read by the next pass
-of its polarization at least 55 cycles after its write, and no pass waits for a
-drain. The last stage of each inverse transform sends its eight outputs to the
-cost lanes instead of the banks.
+A pass is one stage of one polarization, 64 quads in 128 cycles (64 cycles with
+four butterflies). Stages alternate polarizations, X then Y, so a row written
+by one pass is read by the next pass of its polarization at least 119 cycles
+after its write (55 with four butterflies), and no pass waits for a drain. The
+last stage of each inverse transform sends its outputs to the cost lanes
+instead of the banks.
 
 7 Cost
 ======
@@ -240,10 +260,15 @@ y9 = y >> 5, and each word with overlap <= n < 512 - overlap contributes
 
     (y9_re^2 + y9_im^2 - radius)^2
 
-Both polarizations add into one cost, which saturates at 2^40 - 1. Eight lanes
-each keep a 40-bit saturating sum, and the three costs are the saturated sums of
-their lanes. The terms are non-negative, so the result does not depend on which
-lane takes which word.
+Both polarizations add into one cost, which saturates at 2^40 - 1. The cost
+lanes follow the butterflies, two per butterfly (2 x BUTTERFLIES), because the
+last stage of each inverse transform delivers two words per butterfly and
+cycle, its top and bottom outputs. The built design therefore has four lanes,
+and a four-butterfly array has eight. Lane 2k takes the top output of
+butterfly k and lane 2k + 1 its bottom output. Each lane keeps a 40-bit
+saturating sum, and the three costs are the saturated sums of their lanes. The
+terms are non-negative, so the result does not depend on which lane takes which
+word.
 
 8 Loop law
 ==========
@@ -311,12 +336,18 @@ Coefficient table write, 256 rows            264           264
 Setting valid to acknowledge                 W             W
 ============================================ ============= =============
 
-The sum is at most 5,032 + R + W with 4 butterflies (5,320 at the maxima) and
-9,640 + R + W with 2 (9,928 at the maxima). Both sizes were synthesized at the
-first synthesis, and the one whose projected placed count lies nearer 49,000
-cells is kept. That was 2 (the synthesis record in runs/ gives the counts by
-unit), so the top level's BUTTERFLIES is 2, and the accepted figure of about
-11,000 cycles between successive requests replaces the limit of 6,000.
+The sum is at most 9,640 + R + W with 2 butterflies, 9,928 at the latency
+maxima, and 5,032 + R + W with 4 (5,320 at the maxima). The testbench's
+workload run, with R and W at their maxima, measured 9,907 cycles between
+successive requests (run 4 in runs/).
+
+Both sizes were synthesized at the first synthesis, and the one whose projected
+placed count lies nearer 49,000 cells is kept. That was 2 (the synthesis record
+in runs/ gives the counts by unit), so the top level's BUTTERFLIES is 2. The
+specification's throughput limit is therefore 11,000 cycles per block, counted
+between successive requests. The limit of 6,000 cycles holds for four
+butterflies only, because with two every pass takes twice as long, and
+11,000 cycles is the figure accepted for a two-butterfly array.
 
 10 Pipeline and unit timing
 ===========================
