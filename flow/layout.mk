@@ -17,6 +17,7 @@ LAYOUT_SDC_FILES  ?= $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 PYTHON            ?= python3
 PICTURE_EXE       ?= openroad
 GDS_PYTHON        ?= $(or $(PYTHON_EXE),python3)
+PICTURE_PYTHON    ?= $(GDS_PYTHON)
 
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
               SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
@@ -62,6 +63,7 @@ $(eval $(call layout_stamp,eco,flow/eco.tcl))
 $(eval $(call layout_stamp,finish,flow/finish.tcl))
 $(eval $(call layout_stamp,gds,flow/gds.py))
 $(eval $(call layout_stamp,picture,flow/picture.tcl))
+$(eval $(call layout_stamp,placement_picture,scripts/placement_picture.py))
 $(eval $(call layout_stamp,clock_report,scripts/clock_report.tcl))
 
 .PHONY: FORCE
@@ -131,14 +133,22 @@ $(LAYOUT_DIR)/final.gds: $(call stamp,gds) $(LAYOUT_DIR)/final.def
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
 	  $(addprefix --cells ,$(GDS_CELLS)) --black-box '$(GDS_BLACK_BOXES)' --out $@
 
-LAYOUT_PICTURES := $(addprefix $(LAYOUT_DIR)/reports/,layout.png layout_small.png)
+LAYOUT_PICTURES := $(addprefix $(LAYOUT_DIR)/reports/,layout.png placement.png)
 
-$(LAYOUT_PICTURES) &: $(call stamp,picture settings) $(LAYOUT_DIR)/final.def
-	@mkdir -p $(LAYOUT_DIR)/logs
+$(LAYOUT_DIR)/reports/layout.png: $(call stamp,picture settings) $(LAYOUT_DIR)/final.def
+	@mkdir -p $(LAYOUT_DIR)/logs $(@D)
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash \
 	  -log $(LAYOUT_DIR)/logs/picture.log flow/picture.tcl
 
-doc/layout.png: $(LAYOUT_DIR)/reports/layout_small.png
+# Placed cells coloured by unit, with the macros and the port groups
+PICTURE_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+
+$(LAYOUT_DIR)/reports/placement.png: $(call stamp,placement_picture) $(LAYOUT_DIR)/final.def
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) scripts/placement_picture.py --def $(LAYOUT_DIR)/final.def \
+	  $(addprefix --lef ,$(PICTURE_LEFS)) --out $@
+
+doc/layout.png: $(LAYOUT_DIR)/reports/placement.png
 	cp $< $@
 
 # ============================================================================
