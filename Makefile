@@ -111,7 +111,7 @@ equivalence: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(run_equivalence)
 
 # ----------------------------------------------------------------------------
-# Own checks: scan shift through every chain, four-state outputs after reset
+# Own checks: scan shift, four-state outputs after reset, clock gating
 # ----------------------------------------------------------------------------
 
 PYTHON         ?= python3
@@ -134,6 +134,16 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	$(PYTHON) tests/xcheck/run_xcheck.py --netlist $(XCHECK_NETLIST) \
 	    --models $(MACRO_MODELS) --bench tests/xcheck/xcheck_tb.sv --out $(DFT_DIR)/xcheck_netlist --simulate '$(SIM_NETLIST)'
 
+# Clock gates and the ungated registers that hold, in mode func, where
+# scan_en is 0
+CLOCK_GATING_NETLIST ?= $(PLACED_NETLIST)
+
+.PHONY: clock-gating
+clock-gating: $(CLOCK_GATING_NETLIST)
+	$(PYTHON) scripts/clock_gating_check.py --netlist $(CLOCK_GATING_NETLIST) \
+	    --liberty $(SLOW_ALL_LIBS) $(MACRO_LIBS) --physical TAPCELL_ASAP7_75t_R --tie scan_en=0 \
+	    --exceptions scripts/clock_gating_exceptions.txt
+
 # Model checks and the generated lookup table against the model
 model-checks:
 	python3 tests/model/run_checks.py
@@ -154,6 +164,7 @@ ci: check-tools
 	$(MAKE) layout-vt-share
 	$(MAKE) scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) equivalence
+	$(MAKE) clock-gating
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -164,7 +175,7 @@ ci: check-tools
 signoff: synth
 	$(MAKE) layout-routed
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) signoff-own-checks && exit $$status
+	$(MAKE) signoff-own-checks && $(MAKE) margins && exit $$status
 
 # The project's own checks on the final layout, and the hand-off views with
 # their read-back and their comparison against flat timing
@@ -177,6 +188,20 @@ signoff-own-checks:
 	$(MAKE) xcheck
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) handoff
+	$(MAKE) clock-gating CLOCK_GATING_NETLIST=$(BUILD)/layout/final.v
+
+# Setup margins at SS and hold margins at FF by unit, read from the
+# sign-off command's slack tables of mode func
+SIGNOFF_TIMING := $(BUILD)/signoff/$(DESIGN)/timing/func
+CORE_PERIOD_NS := 0.8888
+
+.PHONY: margins
+margins:
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/margins_by_class.py --setup $(SIGNOFF_TIMING)/SS/sta.tsv --hold $(SIGNOFF_TIMING)/FF/sta.tsv \
+	    --period-ns $(CORE_PERIOD_NS) > $(BUILD)/reports/margins.txt.new
+	mv $(BUILD)/reports/margins.txt.new $(BUILD)/reports/margins.txt
+	cat $(BUILD)/reports/margins.txt
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth_b* $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_early
