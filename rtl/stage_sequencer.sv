@@ -382,8 +382,12 @@ module stage_sequencer #(
                     state <= START_SETTLE;
                 end
                 START_SETTLE: begin
-                    state       <= TABLE_RUN;
-                    table_start <= 1'b1;
+                    // A commit made before the reset may still be pending,
+                    // so no row is written until its acknowledge has ended
+                    if (!ingest_settling) begin
+                        state       <= TABLE_RUN;
+                        table_start <= 1'b1;
+                    end
                 end
                 TABLE_RUN: begin
                     if (table_done) begin
@@ -391,12 +395,8 @@ module stage_sequencer #(
                     end
                 end
                 COMMIT_WAIT: begin
-                    // A late acknowledge of a commit made before the reset
-                    // must not be taken for this one
-                    if (!ingest_settling) begin
-                        state  <= COMMITTED_WAIT;
-                        commit <= 1'b1;
-                    end
+                    state  <= COMMITTED_WAIT;
+                    commit <= 1'b1;
                 end
                 COMMITTED_WAIT: begin
                     if (committed) begin

@@ -94,6 +94,9 @@ module bulk_filter_model (
     logic stray_last;
     logic stray_ack_request;
     logic stray_ack_check;
+    logic late_ack_pending;
+    logic late_ack_check;
+    int   late_ack_due;
 
     logic valid_previous;
     logic request_previous;
@@ -229,6 +232,9 @@ module bulk_filter_model (
         stray_active       = 1'b0;
         stray_ack_request  = 1'b0;
         stray_ack_check    = 1'b0;
+        late_ack_pending   = 1'b0;
+        late_ack_check     = 1'b0;
+        late_ack_due       = 0;
         valid_previous     = 1'b0;
         request_previous   = 1'b0;
         handshake_previous = 1'b0;
@@ -301,7 +307,7 @@ module bulk_filter_model (
         return find_record(KIND_DELIVERY, delivery_pointer) < 0
             && find_record(KIND_ACK, ack_pointer) < 0
             && find_record(KIND_TABLE, table_pointer) < 0
-            && !delivery_active && !ack_pending;
+            && !delivery_active && !ack_pending && !late_ack_pending;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -454,6 +460,10 @@ module bulk_filter_model (
         // Coefficient rows
         if (coef_valid === 1'b1 && !in_reset) begin
             if (setting_valid === 1'b1) fail($sformatf("row %0d written while setting_valid is high", coef_addr));
+            if (late_ack_pending) begin
+                fail($sformatf("row %0d written before the acknowledge of the commit cut by the core reset",
+                               coef_addr));
+            end
             if (cycle < quiet_until) fail("row written in a quiet window");
             if (coef_addr == 8'd0) begin
                 if (table_open && !reset_since_table) begin
@@ -528,9 +538,19 @@ module bulk_filter_model (
             fail($sformatf("setting_value changed from %0d to %0d while setting_valid", $signed(held_value),
                            $signed(setting_value)));
         end
+        // The filter still acknowledges a commit that a core reset cut short,
+        // at the time that the script gave it
         if (setting_valid !== 1'b1 && valid_previous && !handshake_previous) begin
             if (!in_reset) fail("setting_valid fell without an acknowledge");
+            if (in_reset && ack_pending) begin
+                late_ack_pending = 1'b1;
+                late_ack_due     = ack_due;
+            end
             ack_pending = 1'b0;
+        end
+        if (late_ack_check) begin
+            if (setting_valid === 1'b1) fail("the acknowledge of a commit cut by the core reset met setting_valid");
+            late_ack_check = 1'b0;
         end
         if (stray_ack_check) begin
             if (setting_valid === 1'b1) fail("script error: a stray acknowledge met setting_valid");
@@ -605,6 +625,12 @@ module bulk_filter_model (
 
         // Scheduled acknowledge
         if (ack_pending && setting_valid === 1'b1 && cycle + 1 == ack_due) next_ack = 1'b1;
+        if (late_ack_pending && cycle + 1 >= late_ack_due) begin
+            trace("acknowledge of the commit cut by the core reset");
+            late_ack_pending = 1'b0;
+            late_ack_check   = 1'b1;
+            next_ack         = 1'b1;
+        end
 
         // Next beat
         next_valid = 1'b0;

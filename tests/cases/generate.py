@@ -29,7 +29,7 @@ import cd_tracker_model as model  # noqa: E402
 #   kind  op    fields
 #   D0          a tap block, b latency tap_req to first beat, c mode | last beat << 8 | idle
 #               cycles after each beat << 16, d seed of random gaps
-#   A0          b latency setting_valid to setting_ack
+#   A0          b latency setting_valid to setting_ack, kept when a core reset cuts the commit short
 #   B0          b setting of the next table write; with d 1, b if the status transfer cut by
 #               a core reset was lost and c if the ring took it (see op 16)
 #   C0    01    wait for tap_req a, then b cycles
@@ -371,8 +371,10 @@ class Run:
             self.status_known = False
             self.command(OP_WAIT_COMMIT, a=self.commits)
             self.command(OP_WAIT_RING, b=STATUS_IDLE)
+            # Acknowledges in the first 256 cycles after a core reset set no
+            # flag, so the startup status has STRAY_ACK clear
             self.read(SETTING, expected=start & 0xFFFFFFFF)
-            self.read(FLAGS, expected=FLAG_COMMITTED, mask=FLAG_COMMITTED)
+            self.read(FLAGS, expected=FLAG_COMMITTED, mask=FLAG_COMMITTED | model.FLAG_STRAY_ACK)
             self.core_waiting = False
             self.cycles += STARTUP_ESTIMATE + latency
             self.note("start at %d" % start)
@@ -676,8 +678,9 @@ def run_resets(pool):
     run.run_block(3, latency=5, ack_latency=2, check_status=False)
 
     # Beats that trickle in after the reset, so that discarding goes on past
-    # the first 256 cycles up to tap_last
-    run.cut_block("request", data=14, latency=8, low=20, pace=5)
+    # the first 256 cycles up to tap_last, and past the time at which the
+    # startup commit would otherwise let the first request out
+    run.cut_block("request", data=14, latency=8, low=20, pace=12)
     run.run_block(15, check_status=False)
 
     # During ingest, with an acknowledge in the first cycle after the reset
@@ -721,7 +724,9 @@ def run_resets(pool):
 
     # Ring reset alone in a frame for another node; frames pass throughout.
     # The reset ends inside a frame whose first beat out of reset looks like
-    # a header for this node, which must not be taken.
+    # a header for this node, which must not be taken. A second reset ends
+    # where a read command for this node follows, so a header taken there
+    # would overwrite the last two beats of the frame with the answer.
     def ring_reset_other_frame():
         run.raw([0x33, 0x80 | AVERAGING, 0x01, 0x02, 0x03, 0x04], assert_at=2)
         run.raw([0x34, 0x00, 0xA5, 0x5A, 0xC3, 0x3C])
@@ -730,6 +735,9 @@ def run_resets(pool):
         run.raw([0x33, 0x00, NODE_ADDRESS, 0x80 | AVERAGING, 0x3F, 0x00], release_at=0)
         run.read(AVERAGING)
         run.read(OFFSET)
+        run.raw([0x35, 0x00, 0x01, 0x02, 0x03, 0x04], assert_at=2)
+        run.raw([0x33, 0x00, NODE_ADDRESS, AVERAGING, 0xA5, 0x5A], release_at=0)
+        run.read(AVERAGING)
         run.configure(averaging=3, offset=64, step_limit=256, radius=3200, overlap=64, initial_setting=30)
         run.write(CONTROL, 1)
     run.run_block(15, during=ring_reset_other_frame)
