@@ -26,6 +26,12 @@ are in section 5. Every testbench run named below passes, under the sign-off
 command's bench, coverage, mutants and gate-level checks, and the sign-off
 checks named below have run on the routed layout (runs/ holds the records).
 
+Every serious finding but R12 and R13, which rest on synthesis records, also
+names a fault. A fault is a patch in ``tests/faults/`` that puts the failing
+case back into the RTL or the model. The sign-off command's faults check
+applies each patch to a copy of the project and passes only if the named test
+then fails.
+
 2 Findings
 ==========
 
@@ -43,30 +49,34 @@ R1    Serious   A full Newton step every block, from        The step carries the
                 L = 5, 1.048 at L = 8 and 1.012 at L = 64,                                              of the model and checks every
                 so at L = 8 a 100-unit error swings out to                                              setting. ``+test=extremes`` covers
                 the step clamp and stays in a limit cycle.                                              the clamped step and a curvature
-                                                                                                        sum of zero or less.
+                                                                                                        sum of zero or less. The fault
+                                                                                                        ``loop_without_gain`` fails
+                                                                                                        ``check_loop.py``.
 
 R2    Serious   The coefficient port had no commit and      The filter double-buffers its table.        ``+test=protocol``, whose filter
-                setting_ack no meaning. With a 1,024-point  setting_valid commits the shadow table,     model swaps tables at a frame
-                overlap-save filter the frame in its        setting_ack means that every output sample  boundary and acknowledges after W
-                multiplier while the last rows land         from then on comes from it, and tap_req     cycles. A block requested before
+                setting_ack no meaning. With a 1,024-point  setting_valid commits the shadow table,     model acknowledges each commit
+                overlap-save filter the frame in its        setting_ack means that every output sample  after the latency W of its script.
+                multiplier while the last rows land         from then on comes from it, and tap_req     A block requested before
                 reaches the tap over 128 cycles later, so   waits for the acknowledge (cd_tracker       the acknowledge must never be
-                a block requested at the end of the write   interface specification, section 3).        taken.
-                is filtered partly with the old table. The
+                a block requested at the end of the write   interface specification, section 3).        taken. The fault
+                is filtered partly with the old table. The                                              ``request_before_ack`` fails it.
                 costs then lag one update, and at L = 1
                 the setting cycles with a period of 6
                 blocks.
 
 R3    Serious   The steps summed to 5,584 cycles and left   The input multipliers apply the chirps in   ``+test=workload`` at the maxima
                 416 for the request latency, an             the first stage of each inverse transform,  of R and W, whose block_cycles
-                acknowledge latency of at least one filter  where every twiddle is 1, which removes     figure is held to 6,000.
-                frame and the ring snapshot, none of which  two 256-cycle passes. Stages alternate
-                was bounded. A testbench with one-cycle     polarizations, so a row is read again at
-                latencies would measure 5,600 and pass.     least 55 cycles after its write and the
+                acknowledge latency of at least one filter  where every twiddle is 1, which removes     figure is held to 9,928, the sum
+                frame and the ring snapshot, none of which  two 256-cycle passes. Stages alternate      for 2 butterflies. The fault
+                was bounded. A testbench with one-cycle     polarizations, so a row is read again at    ``drain_between_stages`` fails it.
+                latencies would measure 5,600 and pass.     least 55 cycles after its write (119 with
+                                                            two butterflies) and the
                                                             drains were dropped. The snapshot is
                                                             copied in one cycle at the start of a
                                                             block, and R and W are bounded at 32 and
                                                             256 cycles. The sum is at most
-                                                            5,024 + R + W, 5,312 at the maxima
+                                                            5,032 + R + W with 4 butterflies (5,320 at
+                                                            the maxima) and 9,640 + R + W with 2
                                                             (cd_tracker design specification, section
                                                             9). The amended plan gave 5,016 + R + W
                                                             and 5,304, before the table write was
@@ -77,22 +87,24 @@ R4    Serious   A plain quarter-wave table needs 2,048 to   Each of the eight la
                 12-bit coefficient. Eight such copies add   first order (cd_tracker design              the interpolation off, which
                 16,000 to 48,000 cells, which the size      specification, section 5). The lanes are    fails. The cell count by unit in
                 table did not count.                        counted at 8,800 cells. The plan's          the first synthesis record in
-                                                            accuracy of about 0.01 LSB is replaced by   runs/.
-                                                            the measured figures of section 5.
+                                                            accuracy of about 0.01 LSB is replaced by   runs/. The fault
+                                                            the measured figures of section 5.          ``lookup_without_interpolation``
+                                                                                                        fails ``check_lookup.py``.
 
-R5    Serious   After a core reset at L = 4 the first       After a core reset both history macros are  ``+test=history`` across the wrap
-                blocks subtract history entries 60 to 63,   written with zeros and the sums and fill    of the history address at L = 64.
-                which hold power-up contents, and the       count are cleared. An entry is subtracted   ``+test=resets`` on the netlists
-                offset stays in the running sums.           only once the window is full, and at        from random and all-ones memory
-                Gate-level simulation starts memories       L = 64 the oldest entry is read in the      contents.
-                random or all ones, so the netlist fails    cycle before its address is written
-                where the RTL passes.                       (cd_tracker design specification, sections
-                                                            8.1 and 8.4).
+R5    Serious   After a core reset at L = 4 the first       After a core reset both history macros are  ``+test=history`` across history
+                blocks subtract history entries 60 to 63,   written with zeros and the sums and fill    restarts, and ``+test=window``
+                which hold power-up contents, and the       count are cleared. An entry is subtracted   across the wrap of the history
+                offset stays in the running sums.           only once the window is full, and at        address at L = 64.
+                Gate-level simulation starts memories       L = 64 the oldest entry is read in the      ``+test=resets`` on the netlists
+                random or all ones, so the netlist fails    cycle before its address is written         from random and all-ones memory
+                where the RTL passes.                       (cd_tracker design specification, sections  contents. The fault
+                                                            8.1 and 8.4).                               ``subtract_before_full`` fails
+                                                                                                        ``+test=history``.
 
 R6    Serious   A core reset returned the setting register  After a core reset the core waits for a     ``+test=resets``, with core resets
                 to its reset value while the filter kept    new snapshot, takes the last committed      inside the table write and during
-                its table, so the next table followed a     setting from the ring domain                the transforms.
-                setting that the filter never had. A reset  (INITIAL_SETTING after a ring reset),
+                its table, so the next table followed a     setting from the ring domain                the transforms. The fault
+                setting that the filter never had. A reset  (INITIAL_SETTING after a ring reset),       ``setting_not_restored`` fails it.
                 inside the 256-cycle write left half a      writes and commits the whole table, and
                 table, and the core's copy of the ring      only then requests a block (cd_tracker
                 registers went back to defaults with no     interface specification, section 5.1).
@@ -100,16 +112,17 @@ R6    Serious   A core reset returned the setting register  After a core reset t
 
 R7    Serious   Registers gated by the update strobe keep   The clock gate wrapper is opened by its     ``+test=resets``, asserting reset
                 their old values through a reset, because   domain's synchronized reset (cd_tracker     with every enable low. The
-                the strobe is low then, and stay unknown    design specification, section 11).          four-state reset simulation.
-                from power-up, which the four-state
-                simulation rejects.
+                the strobe is low then, and stay unknown    design specification, section 11).          four-state reset simulation. The
+                from power-up, which the four-state                                                     fault ``gate_closed_in_reset``
+                simulation rejects.                                                                     fails both.
 
 R8    Serious   The ring input has no ready, so frames for  A pass-through register stage that the      ``+test=resets``, with ring resets
                 other nodes were lost during a ring reset,  local reset does not clear, a header taken  in the middle of a frame for this
-                and a reset that ended inside a frame       only after an idle beat, and at least one   node and of one for another node.
-                could take a data byte as a header and      idle beat between frames (cd_tracker
-                write a register.                           interface specification, sections 4.1 and
-                                                            5.2).
+                and a reset that ended inside a frame       only after an idle beat, and at least one   node and of one for another node,
+                could take a data byte as a header and      idle beat between frames (cd_tracker        and one that ends just before a
+                write a register.                           interface specification, sections 4.1 and   read command for this node. The
+                                                            5.2).                                       fault ``header_without_idle``
+                                                                                                        fails it.
 
 R9    Minor     Ports could complete transfers for up to 3  A domain is in reset from its synchronized  ``+test=resets``, with each reset
                 cycles after the reset pin was asserted.    reset, and no port accepts a transfer then  in mid-traffic and an access in
@@ -130,19 +143,19 @@ R11   Minor     A change of the averaging length, offset,   The history restarts
                                                             8.4).
 
 R12   Serious   With 2 butterflies the block needs about    Both values of BUTTERFLIES are synthesized  The first synthesis record in
-                9,900 cycles against the limit of 6,000,    first, and the one whose projected placed   runs/.
-                and nothing said when that choice applied.  count lies nearer 49,000 is kept. With 2,
-                                                            the accepted figure of about 11,000 cycles
-                                                            replaces the 6,000 limit, in that case
+                9,900 cycles against the limit of 6,000,    first, and the one whose projected placed   runs/. No fault is planted,
+                and nothing said when that choice applied.  count lies nearer 49,000 is kept. With 2,   because the choice rests on
+                                                            the accepted figure of about 11,000 cycles  synthesis counts, which no test
+                                                            replaces the 6,000 limit, in that case      observes.
                                                             only. The cd_tracker design specification,
                                                             section 9, gives the cycle counts of both.
 
 R13   Serious   The locked cell count of 98,000 is twice    None. The 49,000 is an estimate of placed   The cell count by unit at the
       as        the requirement's 49,000.                   cells, and synthesis settings alone move a  first synthesis and after
-      reported                                              count by half, so the locked figure is a    placement, in runs/.
-                                                            ceiling at twice the estimate. The
-                                                            measured count is held against 49,000 in
-                                                            the project's own records.
+      reported                                              count by half, so the locked figure is a    placement, in runs/. No fault is
+                                                            ceiling at twice the estimate. The          planted, because the finding
+                                                            measured count is held against 49,000 in    concerns a locked figure, not the
+                                                            the project's own records.                  design.
 
 R14   Minor     Sign-off adds 2.0 and 0.4 mW to the         None, because the error is on the safe      The sign-off power and IR-drop
                 macros' Liberty power, which already        side. The grid is sized with that margin,   checks.
@@ -169,16 +182,16 @@ No.   Severity  Failing case                                Fix                 
 S1    Serious   A core reset during ingest left beats of    After a core reset the core takes and       ``+test=resets``, with a core
                 the interrupted block on the tap, and the   discards every beat for 256 cycles, and     reset during ingest and the first
                 first block requested after the reset took  then goes on discarding through a beat      block after it checked against the
-                them, so it was spliced from two blocks.    with tap_last if the last one discarded     model.
-                                                            lacked it (cd_tracker interface
-                                                            specification, section 5.1).
+                them, so it was spliced from two blocks.    with tap_last if the last one discarded     model. The fault
+                                                            lacked it (cd_tracker interface             ``beats_kept_after_reset`` fails
+                                                            specification, section 5.1).                it.
 
 S2    Serious   A core reset during a status transfer let   The holding registers are loaded only when  ``+test=resets``, with core resets
                 the ring store a reset or torn setting,     a transfer is launched, and the reset does  during status transfers and the
                 because holding registers that follow       not open their clock gates. They are the    ring's SETTING checked against the
-                their source took the reset values, and a   exception to the fix of R7, since they      committed values.
-                new transfer could start before the         have no reset. No transfer is launched
-                earlier handshake had ended.                before the earlier handshake has finished
+                their source took the reset values, and a   exception to the fix of R7, since they      committed values. The fault
+                new transfer could start before the         have no reset. No transfer is launched      ``holding_loaded_in_reset`` fails
+                earlier handshake had ended.                before the earlier handshake has finished   it.
                                                             (cd_tracker design specification, section
                                                             11).
 
@@ -188,13 +201,21 @@ S3    Serious   With an integer setting a step below half   The setting accumula
                 errors below about 32 units were never      specification, section 8.3).                variant, which leaves the 31 units
                 corrected.                                                                              in place. ``+test=extremes`` at
                                                                                                         the saturation of the accumulator.
+                                                                                                        The fault
+                                                                                                        ``setting_without_fraction`` fails
+                                                                                                        ``check_loop.py``.
 
 S4    Serious   After a core reset the table could be       For 256 cycles after a core reset           ``+test=resets``, with a core
                 rewritten while a commit made before the    setting_ack is ignored, which covers the    reset while setting_valid is high
                 reset was still pending, so the filter      longest acknowledge latency, and the table  and an acknowledge inside the 256
-                could swap to a partly rewritten table.     is written only after that wait             cycles.
-                                                            (cd_tracker interface specification,
-                                                            sections 3 and 5.1).
+                could swap to a partly rewritten table.     is written only after that wait             cycles, and STRAY_ACK checked in
+                                                            (cd_tracker interface specification,        the status of the startup commit.
+                                                            sections 3 and 5.1). Until the sign-off     The filter model fails a row
+                                                            run that closed the block, the RTL waited   written before the acknowledge of
+                                                            only before the commit and wrote the table  a commit that the reset cut. The
+                                                            inside the 256 cycles; the wait now stands  faults ``ack_not_ignored_after_``
+                                                            before the table write.                     ``reset`` and ``table_inside_``
+                                                                                                        ``reset_window`` fail it.
 ====  ========  ==========================================  ==========================================  ==================================
 
 4 Changed figures
