@@ -23,11 +23,121 @@ set report $layout_dir/reports/eco_timing.rpt
 file delete $report
 report_scene_slacks "routed" $report
 
+global_route -start_incremental
+
+# ============================================================================
+# Clock balance
+# ============================================================================
+
+# The tree builder balances gated and free branches only coarsely, and can
+# leave some registers over 40 ps ahead of the latest ones at SS. A branch
+# of the tree whose registers are all early enough gets one buffer in front
+# of it, which delays them together, so that the paths inside a unit keep
+# their margin. The repair below then mends the hold paths that this moves.
+set block [ord::get_db_block]
+
+# Instance that drives the clock input of a tree cell or register, or NULL
+# at the port
+proc clock_parent {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  error "the clock tree cell [$inst getName] has no clock input"
+}
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+
+  # Latest and earliest register below each tree cell; a macro below it
+  # keeps the cell from being delayed as a whole.
+  set latencies {}
+  set low [dict create]
+  set high [dict create]
+  set children [dict create]
+  set roots {}
+  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set macro [[[$iterm getInst] getMaster] isBlock]
+    set latency [rise_latency $pin $name func_ss]
+    if {!$macro} {
+      lappend latencies $latency
+    }
+    set child [$iterm getInst]
+    set parent [clock_parent $iterm]
+    while {$parent ne "NULL"} {
+      set key [$parent getName]
+      dict lappend children $key [$child getName]
+      if {$macro} {
+        dict set high $key 1e9
+      } elseif {![dict exists $low $key]} {
+        dict set low $key $latency
+        dict set high $key $latency
+      } else {
+        dict set low $key [expr {min([dict get $low $key], $latency)}]
+        dict set high $key [expr {max([dict get $high $key], $latency)}]
+      }
+      set child $parent
+      set parent [clock_parent [clock_input $parent]]
+    }
+    lappend roots [$child getName]
+  }
+  if {[llength $latencies] == 0} {
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set earliest [tcl::mathfunc::min {*}$latencies]
+
+  # From the root down, the first cell whose registers are early and would
+  # stay ahead of the latest one once delayed
+  set delayed {}
+  set queue [lsort -unique $roots]
+  while {[llength $queue] > 0} {
+    set key [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {![dict exists $low $key] || [dict get $low $key] >= $latest - $clock_skew_aim} {
+      continue
+    }
+    if {$key ni $roots && [dict get $high $key] + $clock_delay_ps < $latest} {
+      lappend delayed $key
+      continue
+    }
+    if {[dict exists $children $key]} {
+      lappend queue {*}[lsort -unique [dict get $children $key]]
+    }
+  }
+
+  foreach key $delayed {
+    set input [clock_input [$block findInst $key]]
+    set pattern [string map {[ \\[ ] \\]} $key]/[[$input getMTerm] getName]
+    set load [get_pins $pattern]
+    if {[llength $load] != 1} {
+      error "no single pin matches $pattern"
+    }
+    set number [expr {[lsearch -exact $delayed $key] + 1}]
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $load \
+      -buffer_name ${name}_delay_$number -net_name ${name}_delay_net_$number
+    [$input getNet] setSigType CLOCK
+    puts [format "%s: delayed the branch of %s (%.1f to %.1f ps)" $name $key \
+            [dict get $low $key] [dict get $high $key]]
+  }
+  puts [format "%s: registers %.1f to %.1f ps at SS, %d branches delayed by a %s" \
+          $name $earliest $latest [llength $delayed] $clock_delay_buffer]
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
 
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin

@@ -140,15 +140,24 @@ set macro_clock_pins   {rclk wclk clk}
 set macro_clock_gate   ICGx4_ASAP7_75t_L
 set macro_clock_depth  3
 
+# A branch whose registers are clocked more than the aim ahead of the
+# latest ones is delayed by one buffer, of about the delay given, in the
+# repair round after routing, which keeps the skew under the 40 ps target
+# of the specification.
+set clock_skew_aim     36
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_ps     14
+
 # ============================================================================
 # Timing repair
 # ============================================================================
 
-# Margins over the estimated wires before routing, and smaller ones over
-# the extracted wires in the repair round after it
+# Margins over the estimated wires before routing, and over the extracted
+# wires in the repair round after it. That round's setup margin is the
+# larger, because it also recovers the paths that leave a delayed branch.
 set setup_margin       15
 set hold_margin        10
-set eco_setup_margin   5
+set eco_setup_margin   25
 set eco_hold_margin    5
 
 # ============================================================================

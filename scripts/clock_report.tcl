@@ -21,27 +21,6 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 read_spef $spef
 
-# ============================================================================
-# Arrival at one clock pin
-# ============================================================================
-
-# The latency of a pin is the mean of the early and late arrival of the
-# rising edge, derates included, as the sign-off takes it. A line that does
-# not give both numbers stops the script.
-proc rise_latency {pin clock corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0} {
-    error "no rising arrival of $clock at [get_full_name $pin] ($corner): $text"
-  }
-  set figures [string range $text [expr {$at + [string length $head]}] end]
-  if {[scan $figures {%f:%f} early late] != 2} {
-    error "cannot read the arrival of $clock at [get_full_name $pin] ($corner): $figures"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
 proc summary {values} {
   set sorted [lsort -real $values]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]

@@ -40,7 +40,7 @@ UNITS = [
     ("stage sequencer",          0x8c5a33, r"u_stage_sequencer\."),
     ("loop filter",              0xc4b000, r"u_loop_filter\."),
     ("ring node and crossings",  0x0f7a6c, r"u_ring_node\.|u_config_sync\.|u_status_sync\.|u_\w+_reset\."),
-    ("clock tree, buffers, top",  0xb4b4b4, r"clkbuf_|hold\d|rebuffer\d|load_slew\d|input\d|output\d"
+    ("clock tree, buffers, top",  0xb4b4b4, r"clkbuf_|clk_(core|ring)_delay_|hold\d|rebuffer\d|load_slew\d|input\d|output\d"
                                            r"|scan_lockup_|scan_en_buffer|_\d+_$"),
 ]
 
