@@ -10,18 +10,28 @@ Each run below decided something; its record beside this table gives the
 paths, the diagnosis and the fix. Slacks are at SS in mode func unless stated,
 hold at FF. A dash means that the stage of that figure was not reached.
 
-===== ======== ====================== ========= ========= ========= ========== ====== ==============
-Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Area (um2)
-===== ======== ====================== ========= ========= ========= ========== ====== ==============
-1     91578aa  Synthesis, 4 and 2     +1, +3    -         -         -          -      8,323 / 6,116
-2     91578aa  Placement              -0.2      -0.2      -         -          -      6,116 cells
-4     565a322  Routed, whole sign-off +33.9     0         +10.2     0          0      7,274 cells
-5     c8bc6ad  Routed, whole sign-off +33.9     0         +10.2     0          0      7,274 cells
-===== ======== ====================== ========= ========= ========= ========== ====== ==============
+===== ======== ====================== ========= ========= ========= ========== ====== ===============
+Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC    Cell area (um2)
+===== ======== ====================== ========= ========= ========= ========== ====== ===============
+1     91578aa  Synthesis, 4 and 2     +1, +3    -         -         -          -      8,323 and 6,116
+2     91578aa  Placement              -0.2      -0.2      -         -          -      6,116
+4     565a322  Routed, whole sign-off +33.9     0         +10.2     0          0      7,274
+5     c8bc6ad  Routed, whole sign-off +33.9     0         +10.2     0          0      7,274
+6     e81c00c  Routed, whole sign-off +33.9     0         +10.2     2 tracks   0      7,274
+7     806f56f  Routed, whole sign-off +36.1     0         +9.8      -          0      7,287
+8     e0c413c  Routed, signed off     +33.7     0         +6.2      1 track    0      7,325
+===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
-Run 1 gives the synthesis estimate of slack at four and two butterflies, and
-cell areas without macros. Run 2 is timed with ideal clocks. Run 3, the mutant
+Run 1 gives the synthesis estimate of slack at four and two butterflies.
+Every area is of standard cells in um2, without macros: of the synthesized
+netlist in runs 1 and 2, and the sign-off command's cell area of the routed
+block from run 4 on. Run 2 is timed with ideal clocks. Run 3, the mutant
 runs, times nothing and is left out of the table. Run 4 gives the sign-off
 command's figures on extracted parasitics; its DRC count is of markers outside
 the rules that stock blocks break. Run 5 repeated run 4's flow on a new build machine
-with the same figures, and added the hand-off views.
+with the same figures, and added the hand-off views. Runs 6 to 8 share one
+record. Run 6 took the restated throughput goal and passed the whole sign-off,
+run 7 added the sequencer fix and failed the clock skew target of the own
+checks, and run 8, with the early branches delayed, is the signed-off run.
+The overflow of runs 6 and 8 is what the global route left on the gcell
+edges, which the detailed route cleared; run 7's route log was not kept.

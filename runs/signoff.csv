@@ -1,15 +1,15 @@
 name,figure,value
 cd_tracker,bench_block_cycles,9907
-cd_tracker,cell_area_um2,7273.82
+cd_tracker,cell_area_um2,7324.96
 cd_tracker,core_area_um2,18522.4
 cd_tracker,die_area_um2,19131.9
 cd_tracker,excepted_endpoints,572
 cd_tracker,exceptions,9
-cd_tracker,hold_slack_ns,0.010226
+cd_tracker,hold_slack_ns,0.006159
 cd_tracker,max_delays_ns,10.8888
 cd_tracker,period_ns,0.8888
-cd_tracker,power_mw,40.5114
-cd_tracker,setup_slack_ns,0.033853
-cd_tracker,synth_cells,42536
+cd_tracker,power_mw,40.0096
+cd_tracker,setup_slack_ns,0.033702
+cd_tracker,synth_cells,42464
 cd_tracker,timed_endpoints,30944
-cd_tracker,wire_length_um,312530
+cd_tracker,wire_length_um,312227
