@@ -18,6 +18,10 @@ SS (0.63 V, 100 C), with hold also met at FF. Its ports, registers and protocols
 given in the cd_tracker interface specification, and its floorplan, clocks and
 power grid in the cd_tracker design specification, section 12.
 
+The block is signed off. Run 8, one ``make signoff`` on a clean checkout of
+commit e0c413c, gave SIGNOFF PASS with every own check passed, and every view
+and figure below comes from that run's routed database.
+
 The top level places the block as one macro from the views below and connects
 its pins on the south and west edges, its two clocks and its M9 supply straps.
 
@@ -74,38 +78,39 @@ supply straps, so it is left open for the top's grid to land on them. The
 signal pins sit on the outline, inside the blockage, as in the abstracts of the
 open flow.
 
-The figures below are those of run 5, whose routed database the sign-off
+The figures below are those of run 8, whose routed database the sign-off
 command judged. The timing figures come from the two model reports, in which
 the model stands alone with a sharp edge at each clock pin, every port at
 zero delay and 4 fF on each output.
 
-================================================ ============ ============
-Figure                                           SS           FF
-================================================ ============ ============
-Abstract size (um)                               174.96 x 109.35
-Abstract pins                                    434 signal pins, VDD, VSS
-Model pins (bits), clocks                        434, 2       434, 2
-clk_core minimum period (ps)                     862.5        507.2
-clk_core to setting_valid, late (ps)             409.6        231.5
-clk_core to setting_valid, early (ps)            366.4        209.7
-clk_core to coef_data[0], late (ps)              374.9        209.7
-setting_ack setup, hold at the pin (ps)          30.0, 124.2  -11.9, 92.4
-tap_data[0] setup, hold at the pin (ps)          -63.3, 136.4 -50.6, 93.2
-================================================ ============ ============
+======================================== ==================== ====================
+Figure                                   SS                   FF
+======================================== ==================== ====================
+Abstract size (um)                       174.96 x 109.35      174.96 x 109.35
+Abstract pins                            434 signal, VDD, VSS 434 signal, VDD, VSS
+Model pins (bits), clocks                434, 2               434, 2
+clk_core minimum period (ps)             862.5                509.9
+clk_core to setting_valid, late (ps)     443.4                244.1
+clk_core to setting_valid, early (ps)    391.0                220.1
+clk_core to coef_data[0], late (ps)      349.6                193.2
+setting_ack setup, hold at the pin (ps)  -27.4, 145.4         -39.1, 100.7
+tap_data[0] setup, hold at the pin (ps)  -65.7, 147.0         -57.3, 102.4
+======================================== ==================== ====================
 
-In run 5 the two models matched the flat block within 0.8 ps at SS and 0.5 ps
-at FF on each of 844 port slacks, and were nowhere more than 0.01 ps more
-optimistic than it. With the budgets counted from the clock edge at the
-block's pins rather than from the mean arrival at its registers, the flat
-block has -19.3 ps of setup slack at ``coef_valid`` and -173.7 ps of hold
-slack at ``tap_data[192]`` at SS. These show the clock latency that the top
+A negative setup time means that the data may reach the pin after the clock
+edge there. In run 8 the two models matched the flat block within 0.7 ps at SS
+and 0.4 ps at FF on each of 844 port slacks, and were nowhere more than
+0.01 ps more optimistic than it. With the budgets counted from the clock edge
+at the block's pins rather than from the mean arrival at its registers, the
+flat block has -65.1 ps of setup slack at ``tap_req`` and -173.3 ps of hold
+slack at ``tap_data[211]`` at SS. These show the clock latency that the top
 must allow for, as section 5 describes, and are not faults of the models.
 
 3 Outline and pins
 ==================
 
 The outline is a rectangle of 174.96 um by 109.35 um (19,132 um2) with its
-long side south. The model's area attribute (9,626 um2) is the cell area, not
+long side south. The model's area attribute (9,677 um2) is the cell area, not
 the outline. Pins lie on two edges only, as listed below.
 
 ====== ===== ================ ====================== ===========================
@@ -153,17 +158,17 @@ its floorplan and sign-off.
 
 Each clock has its own tree from its west pin, and the two clocks are
 asynchronous in mode func. The insertion delays below are those of the clock
-report of run 5. The latency of a register is the mean of its early
+report of run 8. The latency of a register is the mean of its early
 and late arrival with the 5% derate and the port driver of the constraints.
 The macros' clock pins are counted apart.
 
 ========= ====== ========= ======== ======== ======== ======== =================
 Clock     Corner Registers Mean ps  Min ps   Max ps   Skew ps  Macro pins ps
 ========= ====== ========= ======== ======== ======== ======== =================
-clk_core  SS     6,954     238.9    229.2    254.1    24.8     173.7 to 203.6
-clk_core  FF     6,954     141.4    131.6    152.5    20.8     104.3 to 121.0
-clk_ring  SS     427       155.8    151.1    158.2    7.1
-clk_ring  FF     427       91.1     88.6     93.8     5.2
+clk_core  SS     6,954     232.9    214.2    251.1    36.8     163.4 to 225.9
+clk_core  FF     6,954     139.1    126.4    155.2    28.8     97.2 to 131.4
+clk_ring  SS     427       160.6    157.5    165.5    8.0
+clk_ring  FF     427       94.3     90.8     98.5     7.7
 ========= ====== ========= ======== ======== ======== ======== =================
 
 The port budgets of section 6 count from the mean clock arrival at the block's
@@ -171,8 +176,8 @@ registers. The top's tree must therefore deliver each clock to the block's pin
 earlier than to its own registers by the block's insertion delay, so that the
 block's registers are clocked together with the top's. The models carry the
 tree as the clock pins' minimum and maximum tree paths (at a sharp edge,
-clk_core 156.5 to 248.2 ps at SS and 95.5 to 149.9 ps at FF, clk_ring 124.9 to
-143.9 ps at SS and 76.1 to 87.4 ps at FF), which the top's tree builder and
+clk_core 146.8 to 244.6 ps at SS and 88.7 to 154.4 ps at FF, clk_ring 135.8 to
+155.6 ps at SS and 80.8 to 94.1 ps at FF), which the top's tree builder and
 timer must take into account.
 
 6 Port budgets
@@ -241,9 +246,9 @@ The top must feed each strap on M9 or from above through V9. M8 is blocked over
 the whole outline, so the top's M8 straps must stop at its edge.
 
 The block's static drop was judged at SS with its supplies ideal at these
-straps, against the full 3% of 0.63 V (18.9 mV) per rail. Run 5 measured
-1.24% (7.81 mV) on VDD and 1.56% (9.83 mV) on VSS,
-with a block power of 40.5 mW. The top's own drop from the bumps to these
+straps, against the full 3% of 0.63 V (18.9 mV) per rail. Run 8 measured
+1.24% (7.79 mV) on VDD and 1.56% (9.81 mV) on VSS, with a block power of
+40.0 mW. The top's own drop from the bumps to these
 straps adds to the block's. The 3% limit must therefore be shared between the
 levels, with the block's share agreed and held in its limits. Until that is
 done, the block is held to the whole 3% and the chip-level drop at the block
@@ -288,8 +293,8 @@ The points below are not expected from a plain Liberty view.
 * The block bounds its reset pins, and the crossings between its two clocks,
   by maximum delays that ignore clock latency, which a Liberty model cannot
   carry. At the reset pins, and at ``scan_in[0]`` to ``scan_in[6]``, whose
-  chains begin on clk_ring, the models therefore read 75 to 204 ps more setup
-  slack than the flat block. The comparison of section 2 reports these ports
+  chains begin on clk_ring, the models therefore read 78 to 193 ps more setup
+  slack than the flat block in run 8. The comparison of section 2 reports these ports
   without judging them. The top must bound the reset wires itself.
 
 11 Open points
@@ -297,9 +302,6 @@ The points below are not expected from a plain Liberty view.
 
 The points below are not yet signed off or not yet checked.
 
-* The block is not signed off. The whole sign-off of run 5 passed every check
-  but the throughput goal, which stands on the pending list at 9,907 cycles,
-  within the accepted 11,000 for two butterflies but over the locked 6,000.
 * The models were compared with flat timing of the block alone, not inside a
   top. Hold inside a block can read a few picoseconds worse flat at a top than
   alone, so the top should time the block's ports flat once before its own

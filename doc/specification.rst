@@ -421,7 +421,12 @@ the banks are clocked a little ahead of their registers, which their one-cycle
 paths allow and which saves hold buffers at the bank inputs. The trunks carry
 a non-default rule of double spacing. At SS the targets are a skew of at most
 40 ps over the registers of each clock and an insertion delay of at most
-300 ps; the clock report of the final database is held to them.
+300 ps; the clock report of the final database is held to them. The tree
+builder balances gated and free branches only coarsely, so the repair round
+on the routed database delays the registers that are clocked more than
+36 ps ahead of the latest. Each gets one buffer in front of the highest
+branch above it that the delay leaves ahead of the latest register, and the
+round recovers the setup paths that leave such a branch.
 
 11.2 Modes and scan
 -------------------
