@@ -148,7 +148,17 @@ reset that ends just before a read command for this node
 by a core reset (``ack_not_ignored_after_reset``), and the row check of
 section 3 (``table_inside_reset_window``).
 
-6 Margins by unit
+6 Release run
+=============
+
+``signoff run signoff/cd_tracker.toml --release`` then ran on run 8's build,
+with its own output folder, in 14 minutes 17 seconds. Its record check
+compared run 8's figures with runs/signoff.csv as written by run 8::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+7 Margins by unit
 =================
 
 ``make margins`` groups every setup endpoint of mode func at SS by its unit
@@ -196,7 +206,7 @@ Outputs coef_data, coef_addr       +42.2 ps The output's minimum delay of 0;
                                             no repair needed
 ================================== ======== ==================================
 
-7 Not checked
+8 Not checked
 =============
 
 * The macros have typical views only, so every path to or from a macro pin,

@@ -10,70 +10,115 @@ a valid/acknowledge port. It is one flat ASAP7 block timed at 1.125 GHz
 (888.8 ps) at SS, with eight 128x64 register-file banks and two 64x28 history
 SRAMs, and a register ring on its own 100 MHz clock.
 
-![Routed layout: eight banks along the north edge in facing pairs, history macros in the west, pins on the south and west edges](doc/layout.png)
+The block has two butterflies, the size that the sizing rule of the design
+specification (section 9) chose at the first synthesis. The cost lanes follow
+the butterflies, two per butterfly (2 x BUTTERFLIES, four in all), because the
+last inverse stage delivers two words per butterfly and cycle. The eight banks
+and the eight coefficient lookup lanes stay at full size.
 
-The picture is written by `make layout-picture` (flow/picture.tcl) from the
-routed layout of run 4.
+![Placed cells coloured by unit: the eight banks along the north edge with their registers below them, butterflies in the centre and east, tap ingest south of the bank channel, the coefficient generator across the south band, and the tap, coefficient and setting pins on the south edge](doc/layout.png)
+
+The picture is written by `make layout-picture` (scripts/placement_picture.py)
+from the routed layout of run 8. Pins take the colour of the unit that they
+serve.
 
 ## Status
 
-Figures below come from run 4 (runs/r04_first_signoff.rst), one `make signoff`
-on a clean checkout of commit 565a322, unless a row names another run. The
-sign-off command gave **SIGNOFF OPEN**: 27 checks passed and one item is open,
-the locked throughput goal. The design is therefore **not signed off**. Run 5
-(runs/r05_repeat_and_views.rst) repeated the same flow on a clean checkout of
-commit c8bc6ad, which adds only the hand-off views to 565a322, on a
-new build machine, and gave the same verdict and figures.
+Figures below come from run 8 (runs/r06_signed_off.rst), one
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e0c413c
+with an empty build folder, unless a row names another run. The sign-off
+command gave **SIGNOFF PASS** and every own check passed, so the block is
+**signed off** at the limits of the specification.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +33.9 ps (func, SS) | 4 |
-| Hold, SS and FF | no negative slack | +10.2 ps (FF), +26.4 ps (SS) | 4 |
-| Ring clock and shift mode | 100 MHz, asynchronous | setup +4,588 ps, hold +10.2 ps | 4 |
-| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints; sdc check passes | 4 |
-| Port budgets | tap 355 ps, coef 400 ps, setting 310 ps, ring 4.5 ns | sdc, clocks and slack checks pass; port skew 9.9 ps | 4 |
-| Throughput | 6,000 cycles per block (about 11,000 with 2 butterflies) | 9,907 cycles, 2 butterflies | 4 (open) |
-| Cells | about 49,000 placed (estimate) | 50,156 placed, 42,536 synthesized | 4, 1 |
-| Scan | 12 chains within 5% | 12 chains of 615 or 616, shift simulation passes | 4 |
-| Clock gating | throughout | 17 gates on the macros, gates on every enabled register group | 4 |
-| Outline | 1.6:1, long side south, 46% at start | 174.96 x 109.35 um, 1.6000:1, 46.10% | 2, 4 |
-| Vt mix | SLVT at most 25% of cells | 7.8% | 4 |
-| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 4 |
-| Static IR drop | 3% per rail at SS | 1.56% (9.8 mV) | 4 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 24.8 / 254 ps, clk_ring 7.1 / 158 ps | 4 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 4 |
-| Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 98.9% branches; mutants 93% / 95% | 4 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +33.7 ps (func, SS) | 8 |
+| Hold, SS and FF | no negative slack | +6.2 ps (FF), +25.5 ps (SS) | 8 |
+| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,462 ps (SS), hold +6.2 ps (FF); clk_ring port skew 4.3 ps | 8 |
+| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints; sdc check passes | 8 |
+| Port budgets | tap 355 ps, coef 400 ps, setting 310 ps, ring 4.5 ns | sdc, clocks and slack checks pass; port skew 15.1 ps | 8 |
+| Throughput | 11,000 cycles per block, the figure that the requirements accept for the two butterflies that the sizing rule chose (6,000 holds for four) | 9,907 cycles at the latency maxima | 8 |
+| Cells | about 49,000 placed (estimate) | 50,587 placed, 42,464 synthesized | 8 |
+| Scan | 12 chains within 5% | 12 chains of 615 or 616, shift simulation passes | 8 |
+| Clock gating | throughout | 6,939 of 7,381 flops (94.0%) behind 112 gates, 17 of them on the macros; ten one-bit flags and the block state hold without a gate, listed with reasons | 8 |
+| Outline | 1.6:1, long side south, 46% at start, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.10% | 8 |
+| Vt mix | SLVT at most 25% of cells | 6.1% | 8 |
+| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 8 |
+| Static IR drop | 3% per rail at SS | 1.56% (9.8 mV) on VSS, 1.24% on VDD | 8 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 36.8 / 251.1 ps, clk_ring 8.0 / 165.5 ps | 8 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 8 |
+| Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 review faults caught | 8 |
 
 Closed:
 
 - Specification, interface, review table and a bit-exact reference model with
   its loop and lookup checks.
 - Full RTL with two butterflies, chosen by the sizing rule on the first
-  synthesis counts (runs/r01_synthesis_butterflies.rst). The RTL is frozen as
-  of commit 91578aa, with the outline (174.96 x 109.35 um) and the south pin
-  order file (`flow/south_pins.txt`).
-- Top-level testbench of seven runs, coverage and mutants in CI.
+  synthesis counts (runs/r01_synthesis_butterflies.rst). The RTL was frozen
+  at commit 91578aa with the outline (174.96 x 109.35 um) and the south pin
+  order file (`flow/south_pins.txt`). One change followed, for a review
+  finding that the RTL did not meet: after a core reset the coefficient table
+  is now written only once the 256 cycles in which a commit made before the
+  reset may still be acknowledged have passed (runs/r06_signed_off.rst).
+- Top-level testbench of seven runs, coverage and mutants in CI, and one
+  planted fault for each serious review finding, each caught by the test that
+  the review table names.
 - Floorplan, pins, power grid, scan, placement, clock trees, routing, fill and
-  GDS, all from committed scripts; every sign-off check but one passes.
-- Own checks: floorplan and scan targets, SLVT share, clock targets, scan
-  shift simulation and four-state simulation, each seen to fail on a bad
-  input.
+  GDS, all from committed scripts; every sign-off check passes.
+- Own checks: floorplan and scan targets, SLVT share, clock targets, clock
+  gating, scan shift simulation and four-state simulation, each seen to fail
+  on a bad input. Setup and hold margins by unit are in the run record.
+- Hand-off views (`make handoff`), read back and compared with flat timing of
+  the block.
 
 Open:
 
-- The locked throughput goal of 6,000 cycles states the four-butterfly
-  limit; with the two butterflies that the sizing rule chose the block takes
-  9,907 cycles, within the accepted figure of about 11,000. It stands in
-  `signoff/pending`.
 - Macro timing, power and IR drop rest on the macros' typical-only views and
   are estimates.
-- Three mutants survive because they cannot change any output; runs/ gives
-  the argument for each.
-- The hand-off views (`make handoff`) are built from the routed database and
-  read back, and each timing model matches flat timing of the block within
-  0.8 ps at every port that it can represent (run 5). No top level has been
-  built with them yet, and a Liberty model cannot carry the maximum delays
-  that bound the reset pins, so the top must bound those wires itself.
+- Three mutants survive because they cannot change any output;
+  runs/ gives the argument for each.
+- No top level has been built with the hand-off views yet. A Liberty model
+  cannot carry the maximum delays that bound the reset pins and the scan
+  inputs of the chains that begin on clk_ring, so the top must bound those
+  wires itself (doc/integration.rst, section 10).
+- The share of the IR-drop limit between the block and the top is not yet
+  agreed; the block is held to the whole 3%.
+
+## Release 1.0
+
+Version 1.0 is the commit that adds this section. Its RTL, constraints, flow
+scripts and sign-off configuration equal those of commit e0c413c, on which
+run 8 was signed off; the later commits add only run records and documents.
+`signoff run signoff/cd_tracker.toml --release` on the build of run 8 (14
+minutes 17 seconds, every check run and nothing open) gave:
+
+    PASS  faults       14 of 14 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release is the repository. `make signoff` on a clean checkout rebuilds
+every result in about 17 minutes on 15 cores and ends with `make handoff`,
+which writes the views for the top level into `build/handoff` and checks
+them:
+
+| View | File |
+|---|---|
+| Layout | cd_tracker.gds |
+| Abstract | cd_tracker.lef |
+| Timing models, mode func | cd_tracker_ss.lib, cd_tracker_ff.lib |
+| Routed netlist | cd_tracker.v |
+| Parasitics | cd_tracker.spef |
+| Constraints of both modes | sdc/ |
+| South pin order, frozen with the outline | south_pins.txt (from flow/south_pins.txt) |
+| Checksums | MD5SUMS |
+
+The integration notes (doc/integration.rst) give the pins, clocks, port
+budgets, resets, power straps and the use of the models, with run 8's
+figures. Every target of the status table is closed. Macro timing, power and
+IR drop rest on typical-only macro views and are estimates, the share of the
+IR-drop limit with the top is not agreed, no top level has been built with
+the views, and the models cannot carry the bounds of the reset pins and of
+scan_in[0] to scan_in[6], which the top must apply itself.
 
 ## Documents
 
@@ -100,9 +145,12 @@ The test command, which CI runs, is:
 It runs the model checks, the testbench with coverage and mutants under the
 sign-off command, synthesis, the flow through placement, the placed-design
 checks, the early sign-off on the placed DEF, the floorplan and scan target
-check, the SLVT share and the equivalence proof of the placed netlist.
+check, the SLVT share, the equivalence proof of the placed netlist and the
+clock gating check of the placed netlist.
 
 Other targets: `make synth` (add `BUTTERFLIES=4` for the other size),
 `make layout` (through placement), `make layout-routed` (to GDS),
-`make handoff` (the hand-off views), `make signoff` (the whole flow, the whole
-sign-off, the own checks and the hand-off views, outside CI). `build/` holds every result and is not committed.
+`make handoff` (the hand-off views), `make clock-gating`, `make margins`
+(setup and hold margins by unit from the last sign-off run), and
+`make signoff` (the whole flow, the whole sign-off with its faults check, the
+own checks, the hand-off views and the margins, outside CI). `build/` holds every result and is not committed.
