@@ -148,6 +148,19 @@ reset that ends just before a read command for this node
 by a core reset (``ack_not_ignored_after_reset``), and the row check of
 section 3 (``table_inside_reset_window``).
 
+The clock gating check (``make clock-gating``) counts 6,939 of the 7,381
+flops of the final netlist behind the 112 clock gates, 94.0%. Of the 442
+ungated flops, 419 load every cycle (pipeline stages, synchronizers, the ring
+pass-through) and 11 feed back without ever holding (free-running counters).
+The 12 that hold under an enable are ten one-bit set and clear flags and two
+bits of the block state, each listed with its reason, since a gate for one
+flop costs more than the multiplexer that it saves. The check was seen to fail
+on a copy of final.v in which the 40 flops of one cost lane total were moved
+onto the ungated clock, on a copy in which half of a gated group was moved so,
+on an exception list without one entry and on stale entries, and to stop on an
+unreadable Liberty file, an empty netlist and an unknown cell. The margins
+report of section 7 was seen to stop on a slack table without slack rows.
+
 6 Release run
 =============
 
