@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 =====================================================
-Runs 6 to 8: restated throughput goal and sign-off
+Runs 6 to 9: restated throughput goal and sign-off
 =====================================================
 
 1 Runs
@@ -219,7 +219,20 @@ Outputs coef_data, coef_addr       +42.2 ps The output's minimum delay of 0;
                                             no repair needed
 ================================== ======== ==================================
 
-8 Not checked
+8 Repeat
+========
+
+Run 9 was a second clean ``make signoff``, without ``--record``, of commit
+d958686, which adds only records and documents to e0c413c. It took 19 minutes
+2 seconds, beside a CI run, and repeated every figure of run 8 exactly, so its
+record check passed and all 30 checks passed::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every own check passed again.
+
+9 Not checked
 =============
 
 * The macros have typical views only, so every path to or from a macro pin,

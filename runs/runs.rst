@@ -20,6 +20,7 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
 6     e81c00c  Routed, whole sign-off +33.9     0         +10.2     2 tracks   0      7,274
 7     806f56f  Routed, whole sign-off +36.1     0         +9.8      -          0      7,287
 8     e0c413c  Routed, signed off     +33.7     0         +6.2      1 track    0      7,325
+9     d958686  Routed, signed off     +33.7     0         +6.2      1 track    0      7,325
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -29,9 +30,11 @@ block from run 4 on. Run 2 is timed with ideal clocks. Run 3, the mutant
 runs, times nothing and is left out of the table. Run 4 gives the sign-off
 command's figures on extracted parasitics; its DRC count is of markers outside
 the rules that stock blocks break. Run 5 repeated run 4's flow on a new build machine
-with the same figures, and added the hand-off views. Runs 6 to 8 share one
+with the same figures, and added the hand-off views. Runs 6 to 9 share one
 record. Run 6 took the restated throughput goal and passed the whole sign-off,
 run 7 added the sequencer fix and failed the clock skew target of the own
 checks, and run 8, with the early branches delayed, is the signed-off run.
+Run 9 repeated run 8 on the commit that adds its record, and gave every
+figure again.
 The overflow of runs 6 and 8 is what the global route left on the gcell
 edges, which the detailed route cleared; run 7's route log was not kept.

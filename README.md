@@ -28,7 +28,8 @@ Figures below come from run 8 (runs/r06_signed_off.rst), one
 `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e0c413c
 with an empty build folder, unless a row names another run. The sign-off
 command gave **SIGNOFF PASS** and every own check passed, so the block is
-**signed off** at the limits of the specification.
+**signed off** at the limits of the specification. Run 9, a second clean
+`make signoff` of commit d958686, repeated every figure exactly.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
