@@ -60,7 +60,12 @@ set_design_rules -same_polarity -keep_macros
 # Units stay as modules until the end, so cells carry their instance path
 set_keep_hierarchy -all -across
 
-read_rtl -top $top -parameter BUTTERFLIES=$butterflies $rtl_files
+# The derivative's size comes as a define as well as the parameter
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $top {*}$defines -parameter BUTTERFLIES=$butterflies $rtl_files
 read_sdc -read_dir $sdc_dir $sdc_file
 
 # Clock gates of the wrapper stay, whatever their enable. The query warns

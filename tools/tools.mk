@@ -36,6 +36,7 @@ define run_synthesis
 	@env DESIGN_TOP=$(DESIGN) \
 	    RTL_FILES="$(RTL_FILES)" \
 	    BUTTERFLIES=$(BUTTERFLIES) \
+	    RTL_DEFINES="$(RTL_DEFINES)" \
 	    SDC_FUNC=$(SDC_FUNC) \
 	    SDC_HELPER_DIR=$(SIGNOFF_HOME) \
 	    SYNTH_DIR=$(SYNTH_DIR) \
@@ -66,7 +67,7 @@ define run_equivalence
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/inputs
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL, in $(EQUIV_DIR)"
-	@$(SYNTHESIS) ref --top $(DESIGN) -G BUTTERFLIES=$(BUTTERFLIES) \
+	@$(SYNTHESIS) ref --top $(DESIGN) -G BUTTERFLIES=$(BUTTERFLIES) $(addprefix -D ,$(RTL_DEFINES)) \
 	    $(foreach lib,$(SLOW_ALL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --all-boxes \
 	    --findings $(EQUIV_DIR)/inputs/reference.findings \
@@ -100,7 +101,7 @@ endef
 # Placed design checks
 # ----------------------------------------------------------------------------
 
-PLACED_DB ?= build/layout/placed.odb
+PLACED_DB ?= build/cd_tracker/layout/placed.odb
 
 .PHONY: placed-checks
 placed-checks: $(PLACED_DB)
