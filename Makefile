@@ -12,15 +12,30 @@ endif
 SHELL        := /bin/bash
 .SHELLFLAGS  := -eu -o pipefail -c
 
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# Two sizes of one RTL: the block cd_tracker with two butterflies, and the
+# derivative cd_tracker_x4 with four. Both lay out the module cd_tracker,
+# and each level builds into a folder of its own under build/.
+LEVELS       := cd_tracker cd_tracker_x4
+LEVEL        ?= cd_tracker
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+include levels/$(LEVEL).mk
+
 DESIGN       := cd_tracker
-BUILD        := build
-BUTTERFLIES  ?= 2
+BUILD        := build/$(LEVEL)
 
 # ----------------------------------------------------------------------------
 # Sources and constraints
 # ----------------------------------------------------------------------------
 
-RTL_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES  := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")).get("defines") or {}; \
+                  print(" ".join(f"{k}={v}" for k, v in d.items()) if isinstance(d, dict) else " ".join(d))')
 SDC_FUNC     := constraints/cd_tracker_func.sdc
 SDC_SHIFT    := constraints/cd_tracker_shift.sdc
 SDC_COMMON   := constraints/cd_tracker_common.sdc
@@ -57,29 +72,31 @@ MACRO_LEFS       := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 # Build products
 # ----------------------------------------------------------------------------
 
-# The chosen size (2 butterflies) builds into build/synth, the other beside it
-SYNTH_DIR      := $(BUILD)/synth$(if $(filter 2,$(BUTTERFLIES)),,_b$(BUTTERFLIES))
+SYNTH_DIR      := $(BUILD)/synth
 SYNTH_NETLIST  := $(SYNTH_DIR)/$(DESIGN).v
+LAYOUT_DIR     := $(BUILD)/layout
+HANDOFF_DIR    := $(BUILD)/handoff
+PLACED_DB      := $(LAYOUT_DIR)/placed.odb
 PLACED_DEF     ?= $(BUILD)/layout/placed.def
 PLACED_NETLIST ?= $(BUILD)/layout/placed.v
 EARLY_INPUT    ?= $(PLACED_DEF)
 EQUIV_NETLIST  ?= $(PLACED_NETLIST)
 EQUIV_DIR      := $(BUILD)/equivalence
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 BENCH_CHECKS   ?= lock,design,bench,coverage,mutants
 BENCH_JOBS     ?= 8
 SIGNOFF_JOBS   ?= 10
 SIGNOFF_FLAGS  ?=
 
-export FLOW_HOME PDK_ROOT PLATFORM_DIR DESIGN BUTTERFLIES
+export FLOW_HOME PDK_ROOT PLATFORM_DIR DESIGN BUTTERFLIES LEVEL_SETTINGS
 export SYNTH_NETLIST SDC_FUNC SDC_SHIFT
 
 include tools/tools.mk
 include tools/sim.mk
 -include flow/layout.mk
 
-.PHONY: all synth synth-both bench early equivalence model-checks ci signoff signoff-own-checks clean
+.PHONY: all synth bench early equivalence model-checks ci ci-level signoff signoff-level signoff-own-checks clean
 
 all: synth
 
@@ -89,13 +106,8 @@ all: synth
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) design.json tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) $(DESIGN_JSON) levels/$(LEVEL).mk tools/synth.tcl tools/tools.mk
 	$(run_synthesis)
-
-# Both sizes of the plan, for the count by unit
-synth-both:
-	$(MAKE) synth BUTTERFLIES=4
-	$(MAKE) synth BUTTERFLIES=2
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -127,7 +139,7 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	    --bench tests/scan/scan_shift_tb.sv --models $(MACRO_MODELS) --out $(DFT_DIR)/scan_shift --simulate '$(SIM_SCAN_SHIFT)'
 
 xcheck:
-	$(PYTHON) tests/xcheck/run_xcheck.py --design design.json --cells tb/cells/ICGx1_ASAP7_75t_L.sv \
+	$(PYTHON) tests/xcheck/run_xcheck.py --design $(DESIGN_JSON) --cells tb/cells/ICGx1_ASAP7_75t_L.sv \
 	    --models $(MACRO_MODELS) --bench tests/xcheck/xcheck_tb.sv --out $(DFT_DIR)/xcheck --simulate '$(SIM_RTL)'
 
 xcheck-netlist: $(XCHECK_NETLIST)
@@ -149,11 +161,14 @@ model-checks:
 	python3 tests/model/run_checks.py
 	python3 scripts/make_lookup_table.py --check
 
-# What CI runs at every landing: the model checks, the bench with its
-# mutants, then the flow through placement with its constraint, supply,
-# floorplan, scan and equivalence checks
+# What CI runs at every landing: the model checks, then at each level the
+# bench with its mutants and the flow through placement with its
+# constraint, supply, floorplan, scan and equivalence checks
 ci: check-tools
 	$(MAKE) model-checks
+	$(foreach level,$(LEVELS),$(MAKE) ci-level LEVEL=$(level) &&) true
+
+ci-level:
 	$(MAKE) xcheck
 	$(MAKE) bench
 	$(MAKE) synth
@@ -170,9 +185,15 @@ ci: check-tools
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole flow to GDS, the whole sign-off, then the project's own checks;
-# the sign-off verdict is the target's result once the own checks have run
-signoff: synth
+# Every level in turn: the whole flow to GDS, the whole sign-off, then the
+# project's own checks. A level's result is its sign-off verdict once its
+# own checks have run, and every level runs whatever an earlier one gave.
+signoff:
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
+	exit $$status
+
+signoff-level: synth
 	$(MAKE) layout-routed
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) signoff-own-checks && $(MAKE) margins && exit $$status
@@ -187,12 +208,12 @@ signoff-own-checks:
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) xcheck
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/layout/final.v
-	$(MAKE) handoff
+	$(if $(filter yes,$(LEVEL_HANDOFF)),$(MAKE) handoff)
 	$(MAKE) clock-gating CLOCK_GATING_NETLIST=$(BUILD)/layout/final.v
 
 # Setup margins at SS and hold margins at FF by unit, read from the
 # sign-off command's slack tables of mode func
-SIGNOFF_TIMING := $(BUILD)/signoff/$(DESIGN)/timing/func
+SIGNOFF_TIMING := build/signoff/$(LEVEL)/timing/func
 CORE_PERIOD_NS := 0.8888
 
 .PHONY: margins
@@ -204,4 +225,4 @@ margins:
 	cat $(BUILD)/reports/margins.txt
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/synth_b* $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_early
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_early

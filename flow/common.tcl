@@ -99,3 +99,20 @@ proc bank_row_y {} {
   set core   [[ord::get_db_block] getCoreArea]
   return [snap_down [expr {[microns [$core yMax]] - [microns [$master getHeight]]}] $::macro_grid_y]
 }
+
+# Bank pairs repeat at a whole number of bank periods, and the band is
+# centred by a whole number of track periods. Returns the west edge of the
+# first pair, the pair pitch, the east bank's offset in its pair, and the
+# shift by which the band and the vertical straps leave the core's west end.
+proc bank_band {} {
+  set master     [[ord::get_db] findMaster $::bank_master]
+  set core       [[ord::get_db_block] getCoreArea]
+  set bank_width [microns [$master getWidth]]
+  set west_base  [snap_up [expr {[microns [$core xMin]] + $::macro_halo}] $::macro_grid_x]
+  set band_width [expr {[microns [$core xMax]] - $::macro_halo - $west_base}]
+  set pair_pitch [snap_down [expr {($band_width + 2.0 * $::macro_halo) / 4.0}] $::bank_period]
+  set east_offset [snap_down [expr {$pair_pitch - $bank_width - 2.0 * $::macro_halo}] $::macro_grid_x]
+  set spare      [expr {$band_width - 3.0 * $pair_pitch - $east_offset - $bank_width}]
+  set shift      [snap_down [expr {$spare / 2.0}] $::track_period]
+  return [list [expr {$west_base + $shift}] $pair_pitch $east_offset $shift]
+}

@@ -20,7 +20,8 @@ GDS_PYTHON        ?= $(or $(PYTHON_EXE),python3)
 PICTURE_PYTHON    ?= $(GDS_PYTHON)
 
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-              SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+              SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+              LEVEL_SETTINGS=$(LEVEL_SETTINGS)
 
 # One stage: the script of that name, its log, and the database it saves.
 define layout_stage
@@ -47,7 +48,7 @@ endef
 
 $(eval $(call layout_stamp,netlist,$(SYNTH_NETLIST)))
 $(eval $(call layout_stamp,constraints,$(LAYOUT_SDC_FILES)))
-$(eval $(call layout_stamp,settings,flow/settings.tcl flow/common.tcl))
+$(eval $(call layout_stamp,settings,flow/settings.tcl flow/common.tcl $(LEVEL_SETTINGS)))
 $(eval $(call layout_stamp,floorplan,flow/floorplan.tcl))
 $(eval $(call layout_stamp,pins,flow/pins.tcl flow/south_pins.txt flow/west_pins.txt))
 $(eval $(call layout_stamp,macros,flow/macros.tcl))
@@ -148,7 +149,9 @@ $(LAYOUT_DIR)/reports/placement.png: $(call stamp,placement_picture) $(LAYOUT_DI
 	$(PICTURE_PYTHON) scripts/placement_picture.py --def $(LAYOUT_DIR)/final.def \
 	  $(addprefix --lef ,$(PICTURE_LEFS)) --out $@
 
-doc/layout.png: $(LAYOUT_DIR)/reports/placement.png
+DOC_PICTURE ?= doc/layout.png
+
+$(DOC_PICTURE): $(LAYOUT_DIR)/reports/placement.png
 	cp $< $@
 
 # ============================================================================
@@ -195,7 +198,7 @@ layout-route:     $(LAYOUT_DIR)/10_route.odb
 layout-eco:       $(LAYOUT_DIR)/11_eco.odb
 layout-final:     $(LAYOUT_FINAL)
 layout-gds:       $(LAYOUT_DIR)/final.gds
-layout-picture:   $(LAYOUT_PICTURES) doc/layout.png
+layout-picture:   $(LAYOUT_PICTURES) $(DOC_PICTURE)
 layout-clocks:    $(LAYOUT_DIR)/reports/clock_report.txt
 layout-routed:    layout-gds layout-picture layout-clocks
 

@@ -27,28 +27,25 @@ if {[llength $banks] != 8} {
 set bank_width [microns [[[lindex $banks 0] getMaster] getWidth]]
 set bank_y     [bank_row_y]
 
-# Neighbouring pairs stand back to back, two halos apart, and the outer banks
-# a halo from the core edge. The channels share what width remains.
-set channel_width [snap_down [expr {($core_width - 8.0 * ($bank_width + $macro_halo)) / 4.0 \
-                                    - $macro_grid_x}] $macro_grid_x]
+# Neighbouring pairs stand back to back, at least two halos apart. The
+# channel in each pair takes what the pair pitch leaves.
+lassign [bank_band] west_start pair_pitch east_offset band_shift
+set channel_width [expr {$east_offset - $bank_width}]
 if {$channel_width < $bank_channel_min} {
   error "bank channels of $channel_width um are narrower than $bank_channel_min um"
 }
-puts [format "bank channel width %.3f um" $channel_width]
+puts [format "bank channel width %.3f um, pair pitch %.3f um, band shifted %.3f um east" \
+        $channel_width $pair_pitch $band_shift]
 
 set channels {}
-set west_x [snap_up [expr {$core_left + $macro_halo}] $macro_grid_x]
 for {set pair 0} {$pair < 4} {incr pair} {
-  set east_x [snap_up [expr {$west_x + $bank_width + $channel_width}] $macro_grid_x]
+  set west_x [expr {$west_start + $pair * $pair_pitch}]
+  set east_x [expr {$west_x + $east_offset}]
   place_macro -macro_name [[lindex $banks [expr {2 * $pair}]] getName] \
     -location [list $west_x $bank_y] -orientation MY -exact
   place_macro -macro_name [[lindex $banks [expr {2 * $pair + 1}]] getName] \
     -location [list $east_x $bank_y] -orientation R0 -exact
   lappend channels [list [expr {$west_x + $bank_width}] $bank_y $east_x $core_top]
-  set west_x [snap_up [expr {$east_x + $bank_width + 2.0 * $macro_halo}] $macro_grid_x]
-}
-if {$east_x + $bank_width + $macro_halo > [microns [$core xMax]] + 1e-6} {
-  error "the bank band does not fit the core width"
 }
 
 # ============================================================================
@@ -56,13 +53,14 @@ if {$east_x + $bank_width + $macro_halo > [microns [$core xMax]] + 1e-6} {
 # ============================================================================
 
 # Stacked in the west, pins facing east to the loop filter. The strip to
-# their west is wide enough for tapped rows and the ring node.
+# their west is wide enough for tapped rows and the ring node, and it widens
+# by the band's shift, so that these macros too meet the straps as before.
 set histories [instances_of $history_master]
 if {[llength $histories] != 2} {
   error "expected 2 instances of $history_master, found [llength $histories]"
 }
 set history_height [microns [[[lindex $histories 0] getMaster] getHeight]]
-set history_x    [snap_up [expr {$core_left + $history_west_space}] $macro_grid_x]
+set history_x    [expr {[snap_up [expr {$core_left + $history_west_space}] $macro_grid_x] + $band_shift}]
 set history_step [snap_up [expr {$history_height + $history_gap}] $macro_grid_y]
 set history_y    [snap_down [expr {($core_bottom + $bank_y - $macro_halo - $history_step \
                                     - $history_height) / 2.0}] $macro_grid_y]

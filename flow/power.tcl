@@ -19,8 +19,26 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# Vertical straps move east with the bank band, so that the banks meet
+# them as in the first layout
+lassign [bank_band] west_start pair_pitch east_offset band_shift
+set tech [[ord::get_db] getTech]
 foreach {layer width pitch offset} $grid_straps {
+  if {[[$tech findLayer $layer] getDirection] eq "VERTICAL"} {
+    set offset [expr {fmod($offset + $band_shift, $pitch)}]
+  }
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+}
+
+# Centre band: horizontal straps added between the regular ones
+set core_height [microns [[[ord::get_db_block] getCoreArea] dy]]
+lassign $grid_centre_span span_start span_end
+foreach {layer width pitch offset} $grid_centre_straps {
+  set first [expr {$offset + $pitch * ceil(($span_start * $core_height - $offset) / $pitch)}]
+  set count [expr {int(floor(($span_end * $core_height - $first) / $pitch)) + 1}]
+  puts [format "centre straps on %s: %d pairs from %.3f um" $layer $count $first]
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $first \
+    -number_of_straps $count
 }
 
 # Vias from M6 up are spread to the pitches that the rule deck needs for V6

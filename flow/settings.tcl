@@ -71,6 +71,14 @@ set macro_grid_x       0.108
 set macro_grid_y       2.16
 set macro_halo         2.16
 set bank_channel_min   14.0
+
+# The M3 to M7 tracks repeat every 1.728 um and, with them, the M5, M7 and
+# M9 straps every 43.2 um. Bank pairs are set that far apart, so that every
+# bank pin edge meets tracks and straps as in the first layout, which routed
+# clean. At other offsets the router left hundreds of spacing faults at the
+# pin edges of some banks.
+set track_period       1.728
+set bank_period        43.2
 set channel_density    0.50
 set history_west_space 16.2
 set history_gap        4.32
@@ -97,6 +105,14 @@ set grid_straps {
                        M8     1.600  21.60   5.400
                        M9     1.600  21.60   5.400
 }
+
+# Added straps between the regular ones over a band of the core, given as
+# shares of its height, where the derivative's butterflies and cost lanes
+# draw the most current. The block has none.
+#                      layer  width  pitch  offset
+set grid_centre_straps {}
+set grid_centre_span   {0.25 0.68}
+
 set cut_pitch_m6_m7    0.078
 set cut_pitch_m8_m9    0.114
 set m8_resistance      8.4e-3
@@ -190,3 +206,12 @@ set route_iterations   32
 set filler_masters     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
                         FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules   $platform_dir/rcx_patterns.rules
+
+# ============================================================================
+# Level
+# ============================================================================
+
+# The derivative's settings override those above
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}

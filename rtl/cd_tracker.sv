@@ -2,8 +2,15 @@
 // cd_tracker.sv : residual-dispersion tracking estimator, top level
 // ----------------------------------------------------------------------------
 
+// Butterflies of the array, 2 unless the build of the four-butterfly
+// derivative defines CD_TRACKER_BUTTERFLIES. The testbench sets no
+// parameter, so the size comes in by this define.
+`ifndef CD_TRACKER_BUTTERFLIES
+`define CD_TRACKER_BUTTERFLIES 2
+`endif
+
 module cd_tracker #(
-    parameter int BUTTERFLIES = 2
+    parameter int BUTTERFLIES = `CD_TRACKER_BUTTERFLIES
 ) (
     input  logic         clk_core,
     input  logic         clk_ring,

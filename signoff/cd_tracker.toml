@@ -6,9 +6,9 @@ include = "signoff/cd_tracker.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/synth/cd_tracker.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+synth = "build/cd_tracker/synth/cd_tracker.v"
+def   = "build/cd_tracker/layout/final.def"
+gds   = "build/cd_tracker/layout/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -23,20 +23,29 @@ OUTPUTS = ["tap_req", "tap_ready", "coef_valid", "setting_valid", "scan_out", "c
 # Sources
 # ============================================================================
 
-# A file given with --replace stands in for the design file of the same
-# name, which is how a faulty copy of one unit is checked.
+# Paths count from the project's root, where the check runs. A file given
+# with --replace stands in for the design file of the same name, which is
+# how a faulty copy of one unit is checked.
 def rtl_sources(design_path, replacements):
     with open(design_path) as handle:
         design = json.load(handle)
     if design.get("top") != DESIGN_TOP or not design.get("files"):
         raise CheckError("%s names no %s sources" % (design_path, DESIGN_TOP))
-    root = os.path.dirname(os.path.abspath(design_path))
-    files = [os.path.join(root, path) for path in design["files"]]
+    files = [os.path.abspath(path) for path in design["files"]]
     by_name = {os.path.basename(path): path for path in replacements}
     unused = set(by_name) - {os.path.basename(path) for path in files}
     if unused:
         raise CheckError("no design file to replace by %s" % " ".join(sorted(unused)))
-    return [by_name.get(os.path.basename(path), path) for path in files]
+    return [by_name.get(os.path.basename(path), path) for path in files], design_defines(design)
+
+
+# Defines come as a table or as a list of NAME=VALUE, and reach the
+# simulator as lines of the option file
+def design_defines(design):
+    defines = design.get("defines") or {}
+    if isinstance(defines, dict):
+        defines = ["%s=%s" % (name, value) for name, value in defines.items()]
+    return ["+define+%s" % define for define in defines]
 
 
 # ============================================================================
@@ -110,11 +119,15 @@ def main():
             if missing:
                 raise CheckError("no model for %d cells, such as %s" % (len(missing), " ".join(missing[:5])))
             design = cells + [arguments.netlist]
+            defines = []
         else:
-            design = arguments.cells + rtl_sources(arguments.design, arguments.replace)
+            files, defines = rtl_sources(arguments.design, arguments.replace)
+            design = arguments.cells + files
 
         sources = os.path.join(arguments.out, "sources.f")
         with open(sources, "w") as handle:
+            for define in defines:
+                handle.write(define + "\n")
             for path in design + arguments.models + [arguments.bench]:
                 handle.write(os.path.abspath(path) + "\n")
         words = command_from(arguments.simulate, {"sources": sources, "top": BENCH_TOP}, [])

@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------------------
+# cd_tracker.mk : the block, two butterflies
+# ----------------------------------------------------------------------------
+
+BUTTERFLIES    := 2
+DESIGN_JSON    := design.json
+LEVEL_SETTINGS :=
+DOC_PICTURE    := doc/layout.png
+LEVEL_HANDOFF  := yes
+
+# Layout results repeat exactly only at one thread count
+TOOL_THREADS   ?= 4
