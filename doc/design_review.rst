@@ -312,3 +312,43 @@ Interpolation off                       12.58 LSB before the last rounding      
 The loop check ran 2,140 blocks in about 17 s on 4 processes, and the lookup
 check took 3.5 s on one. Both pin the numerical libraries to one thread per
 process.
+
+6 Review of the derivative
+==========================
+
+The plan's derivative, cd_tracker_x4 with four butterflies and eight cost
+lanes (cd_tracker design specification, section 14), was reviewed once
+against the requirements and the released block, for failures in ordinary
+operation, at limits and mode changes, and against the budgets. The schedule,
+the bank mapping at four butterflies, the network widths, the lanes, the
+outline, the chain length and the cell ceiling held. The three findings below
+held for that plan and are fixed.
+
+====  ========  ==========================================  ==========================================  ==================================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==================================
+D1    Serious   The top's BUTTERFLIES defaulted to 2 and    The default of BUTTERFLIES is the define    The derivative's ``+test=workload``
+                read no define, the bench sets no           CD_TRACKER_BUTTERFLIES, 2 when it is not    measures 5,303 cycles against
+                parameter, and synthesis was given 2. The   set. The derivative's design description    6,000. The derivative's placed
+                derivative's bench, coverage and mutants    defines it as 4 for every reader of the     netlist is proved equal to its RTL
+                would have run two butterflies (9,907       RTL, and its synthesis also takes           with the define in CI. The
+                cycles against 6,000), while its netlist    BUTTERFLIES = 4 (cd_tracker design          block's synthesized netlist is the
+                was built at another size.                  specification, sections 1.1 and 14.1).      same as release 1.0's, byte for
+                                                                                                        byte, and the block's record
+                                                                                                        check passes in the run that
+                                                                                                        builds both levels.
+
+D2    Serious   Both levels would have read build/synth     Each level builds under build/LEVEL with    One clean ``make signoff`` of
+                and build/layout, so a clean build of both  its own sign-off configuration and          both levels, in which the block's
+                would judge one level on the other's        recorded figures, ``make signoff`` builds   record check passes against
+                database, and one status could not say      both, and the README gives the status of    release 1.0's figures and the
+                that the block is signed off and the        each level.                                 derivative's figures are
+                derivative is not.                                                                      recorded.
+
+D3    Serious   The block's grid already dropped 1.56% on   The grid is sized again for the             The derivative's sign-off drop of
+                VSS at 40 mW, and the derivative doubles    derivative: M6 straps are doubled over the  1.91% on VDD and 1.70% on VSS,
+                the switching of butterflies, cost lanes    centre band where the butterflies and cost  worst at the bank macros' supply
+                and bank accesses in the centre at the      lanes stand (cd_tracker design              pins, and at most 1.11% over the
+                same strap pitch.                           specification, section 14.5). The split of  butterflies (run 13 in runs/).
+                                                            the 3% with the top stays open.
+====  ========  ==========================================  ==========================================  ==================================

@@ -25,10 +25,15 @@ and figure below comes from that run's routed database.
 The top level places the block as one macro from the views below and connects
 its pins on the south and west edges, its two clocks and its M9 supply straps.
 
+The four-butterfly derivative cd_tracker_x4 (design specification, section
+14) has the same ports, pin order and clocks in a larger outline. Both sizes
+lay out a cell named ``cd_tracker``, so a chip holds one of the two. The
+derivative's views are not written yet, and these notes are of the block.
+
 2 Views
 =======
 
-``make handoff`` writes the views below into ``build/handoff``, from the
+``make handoff`` writes the views below into ``build/cd_tracker/handoff``, from the
 routed database of the layout flow. It rebuilds the layout first if any of its
 inputs has changed. The Liberty views are written in one session per corner,
 from a copy of the functional constraints without ``set_driving_cell``, so

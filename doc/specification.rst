@@ -35,6 +35,11 @@ The RTL (``rtl/`` and the macro models in ``models/``) is frozen as of commit
 ``flow/south_pins.txt``. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message.
 
+The four-butterfly derivative of section 14 shares this RTL. Its one change
+is the default of BUTTERFLIES, which the define ``CD_TRACKER_BUTTERFLIES``
+sets and which stays 2 when the define is not set. The block's synthesized
+netlist is the same, byte for byte, before and after that change.
+
 2 Units and data flow
 =====================
 
@@ -347,7 +352,8 @@ in runs/ gives the counts by unit), so the top level's BUTTERFLIES is 2. The
 specification's throughput limit is therefore 11,000 cycles per block, counted
 between successive requests. The limit of 6,000 cycles holds for four
 butterflies only, because with two every pass takes twice as long, and
-11,000 cycles is the figure accepted for a two-butterfly array.
+11,000 cycles is the figure accepted for a two-butterfly array. The
+four-butterfly derivative of section 14 is held to 6,000 cycles.
 
 10 Pipeline and unit timing
 ===========================
@@ -478,6 +484,13 @@ are stacked in the west, mirrored so that their pins face east towards the
 loop filter, with 16.2 um of tapped rows to their west for the ring node.
 Macros lie on a grid of 0.108 um by 2.16 um, which puts their pins on track.
 
+Bank pairs stand 43.2 um apart. The tracks of M3 to M7 repeat every 1.728 um,
+and with them the M5, M7 and M9 straps every 43.2 um, so every bank pin edge
+meets tracks and straps alike. Where the band is narrower than the core, it
+is centred by a whole number of track periods, and the vertical straps and
+the history macros move east with it. With pairs at other offsets the router
+left several hundred spacing faults at the pin edges of some banks.
+
 12.3 Pins
 ---------
 
@@ -544,3 +557,100 @@ The first synthesis (run 1 in runs/) gave 42,536 cells with two butterflies:
 cost lanes, 3,280 in the bank wrappers, 3,188 in the loop filter, 2,913 in the
 sequencer, 2,346 in the chirp accumulator, 1,784 in ingest and about 2,300 in
 the ring, crossings and glue. Placement brought the count to 45,119.
+
+14 Derivative cd_tracker_x4
+===========================
+
+14.1 Scope
+----------
+
+``cd_tracker_x4`` is the same block at the array size that the throughput
+limit of 6,000 cycles asks for: four butterflies and eight cost lanes. It is a
+second level of this repository, built from the same RTL with the define
+``CD_TRACKER_BUTTERFLIES`` at 4, which every reader of the RTL takes
+(synthesis, which also sets BUTTERFLIES, the bench, the four-state
+simulation and the equivalence proof). The laid-out cell keeps the name
+``cd_tracker``, so a chip holds one of the two sizes. Each level builds in its
+own folder under ``build/`` and has its own sign-off configuration and
+recorded figures.
+
+The table below gives what changes against the block.
+
+======================== ========================== ==========================================
+Item                     cd_tracker                 cd_tracker_x4
+======================== ========================== ==========================================
+Butterflies, cost lanes  2, 4                       4, 8
+Quad of a pass           two cycles                 one cycle
+Network                  four words a cycle each    eight words a cycle each way
+                         way
+Cycle budget             9,640 + R + W              5,032 + R + W, 5,320 at the latency maxima
+Throughput limit         11,000 cycles              6,000 cycles
+Cells, synthesized       42,464                     58,300
+Cells, placed            50,587                     68,734 (first pass)
+Die                      174.96 x 109.35 um         196.128 x 122.580 um
+Scan chain length        615 or 616 flops           757 or 758 flops
+======================== ========================== ==========================================
+
+Ports and their budgets, the south pin order, the west edge, clocks, modes,
+uncertainty and derates, the eight banks and two history macros, the eight
+lookup lanes, twelve scan chains within 5%, clock gating, the SLVT limit of
+25%, the layers and the static IR-drop limit of 3% per rail with the same
+macro power stay as in the block. A butterfly pass still takes 8 cycles from
+bank read address to bank write.
+
+14.2 Cycle budget
+-----------------
+
+Every pass takes half as many cycles as with two butterflies, so the
+transforms take 1,152 cycles each and the sum is 5,032 + R + W (section 9).
+With R and W at their maxima of 32 and 256 cycles that is 5,320 cycles, and
+the bench's workload run measured 5,303 cycles between successive requests
+(run 13 in runs/).
+A row is read again at least 55 cycles after its write.
+
+14.3 Size
+---------
+
+The first synthesis at four butterflies gave 58,300 cells and 8,321.5 um2:
+19,789 in the butterflies, 12,756 in the coefficient generator, 8,120 in the
+cost lanes, 4,267 in the bank wrappers, 3,268 in the loop filter, 3,171 in the
+sequencer, 2,371 in the chirp accumulator, 1,763 in ingest and about 2,800 in
+the ring, crossings and glue. Its first pass (run 13 in runs/) placed 68,734
+cells with the tree, the hold buffers and the taps, 4% above the planned
+66,000, so the planned size stands.
+
+14.4 Outline and floorplan
+--------------------------
+
+The outline follows the block's rule: 1.6:1, long side south, with the cells
+and macros of the first synthesis at 46% of the core. The die is frozen at
+196.128 um by 122.580 um (24,041.4 um2), and the core, 1.08 um inside it, at
+193.968 um by 120.420 um. The 387 south pins keep the order of
+``flow/south_pins.txt`` and spread over the 187.49 um between the corner
+spaces, 0.486 um apart on average and 0.971 um apart on each of M5 and M7.
+This spacing is frozen with the outline. The west pins are placed as in the
+block, and north and east carry none.
+
+The regions of section 12.1 hold. The four bank pairs stand 43.2 um apart
+with channels of 22.1 um, as in the block, and the band and the history
+macros sit 10.368 um further east than the block's rule alone would put them,
+which centres the band in the wider core (section 12.2). Placement puts the
+butterflies under the middle and east of the bank band with the network's
+registers between them and the channel mouths, the cost lanes west of them,
+the coefficient generator between them and the south band, and the ring
+node, crossings and loop filter in the west.
+
+14.5 Power grid
+---------------
+
+The grid is the block's (section 12.4) with one addition. Between a quarter
+and about two thirds of the core height, where the butterflies and cost lanes
+stand, every M6 strap has a second strap of its net 1.35 um north of it, so
+that current in the M5 straps there runs half as far to an M6 strap. The
+vertical straps keep their pitch, because their offset to the bank pin edges
+decides whether the bank pins can be reached (section 12.2). The sign-off
+power of the first pass (run 13 in runs/) is 55.0 mW at SS with the workload's
+activity, 37.5 mW of it in the macros with their added power. The static drop
+is 1.91% on VDD and 1.70% on VSS, both at the bank macros' supply pins,
+against 3% per rail. Over the butterflies it is at most 1.11% (VDD) and 0.85%
+(VSS).
