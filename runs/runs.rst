@@ -21,6 +21,11 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
 7     806f56f  Routed, whole sign-off +36.1     0         +9.8      -          0      7,287
 8     e0c413c  Routed, signed off     +33.7     0         +6.2      1 track    0      7,325
 9     d958686  Routed, signed off     +33.7     0         +6.2      1 track    0      7,325
+10    -        Route stopped          +19.0     0         -         1 track    1,074  8,322
+11    -        Route stopped          +16.5     0         -         23 tracks  382    8,322
+12    42f2958  Routed, whole sign-off +33.4     0         +10.3     6 tracks   0      9,855
+13    42f2958  Routed, whole sign-off +33.4     0         +10.3     6 tracks   0      9,855
+14    a9e74f3  Routed, whole sign-off +33.4     0         +10.3     6 tracks   0      9,855
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -38,3 +43,9 @@ Run 9 repeated run 8 on the commit that adds its record, and gave every
 figure again.
 The overflow of runs 6 and 8 is what the global route left on the gcell
 edges, which the detailed route cleared; run 7's route log was not kept.
+
+Runs 10 to 14 are of the derivative cd_tracker_x4 and share one record. Runs
+10 and 11 were made in the working folder before commit 42f2958, and their
+slack is that of the global route, since the detailed route stopped with the
+DRC count shown; their area is the synthesized one. Runs 13 and 14 built and
+judged both levels, and the block's figures in them equal those of run 8.

@@ -16,6 +16,12 @@ the butterflies, two per butterfly (2 x BUTTERFLIES, four in all), because the
 last inverse stage delivers two words per butterfly and cycle. The eight banks
 and the eight coefficient lookup lanes stay at full size.
 
+The repository holds two levels of the same RTL. `cd_tracker`, the block
+above, is signed off and released as version 1.0. `cd_tracker_x4`, the
+derivative with four butterflies and eight cost lanes held to 6,000 cycles
+per block in an outline of its own, has had its first full pass and is
+**not signed off yet** (section Derivative cd_tracker_x4 below).
+
 ![Placed cells coloured by unit: the eight banks along the north edge with their registers below them, butterflies in the centre and east, tap ingest south of the bank channel, the coefficient generator across the south band, and the tap, coefficient and setting pins on the south edge](doc/layout.png)
 
 The picture is written by `make layout-picture` (scripts/placement_picture.py)
@@ -29,7 +35,11 @@ Figures below come from run 8 (runs/r06_signed_off.rst), one
 with an empty build folder, unless a row names another run. The sign-off
 command gave **SIGNOFF PASS** and every own check passed, so the block is
 **signed off** at the limits of the specification. Run 9, a second clean
-`make signoff` of commit d958686, repeated every figure exactly.
+`make signoff` of commit d958686, repeated every figure exactly. After the
+derivative was added, runs 13 and 14 (clean `make signoff` of both levels,
+commits 42f2958 and a9e74f3) gave the block every figure of run 8 again, and
+run 14 passed its record check with the locked limits beside it
+(runs/r07_derivative_first_pass.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,7 +70,9 @@ Closed:
   order file (`flow/south_pins.txt`). One change followed, for a review
   finding that the RTL did not meet: after a core reset the coefficient table
   is now written only once the 256 cycles in which a commit made before the
-  reset may still be acknowledged have passed (runs/r06_signed_off.rst).
+  reset may still be acknowledged have passed (runs/r06_signed_off.rst). A
+  second change lets a define set the default of BUTTERFLIES for the
+  derivative; the block's synthesized netlist is the same, byte for byte.
 - Top-level testbench of seven runs, coverage and mutants in CI, and one
   planted fault for each serious review finding, each caught by the test that
   the review table names.
@@ -85,6 +97,45 @@ Open:
 - The share of the IR-drop limit between the block and the top is not yet
   agreed; the block is held to the whole 3%.
 
+## Derivative cd_tracker_x4
+
+The derivative is built with `LEVEL=cd_tracker_x4` on any target, into
+`build/cd_tracker_x4`, and judged by `signoff/cd_tracker_x4.toml` with its
+locked limits (design specification, section 14). Its first full pass and
+the clean builds that followed are recorded in runs/r07_derivative_first_pass.rst.
+
+![Placed cells of cd_tracker_x4 coloured by unit](doc/layout_x4.png)
+
+Figures below come from run 13, a clean `make signoff SIGNOFF_FLAGS=--record`
+of commit 42f2958, and run 14, a clean `make signoff` of commit a9e74f3 with
+the locked limits beside it, which repeated them and passed the record check.
+Both gave SIGNOFF PASS for the derivative at its present limits, and every
+own check passed. The derivative is nevertheless **not signed off yet**: its
+die-area goal is not yet in the limits, its faults and hand-off views are not
+written, and one surviving mutant is not answered.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +33.4 ps (func, SS) | 13 |
+| Hold, SS and FF | no negative slack | +10.3 ps (FF), +26.6 ps (SS) | 13 |
+| Throughput | 6,000 cycles per block | 5,303 cycles at the latency maxima | 13 |
+| Cells | at most 132,000; about 66,000 placed (estimate) | 68,734 placed, 58,300 synthesized | 13 |
+| Scan | 12 chains within 5% | 12 chains of 757 or 758, shift simulation passes | 13 |
+| Clock gating | throughout | 8,516 of 9,089 flops (93.7%) gated, the ungated holding flops listed with reasons | 13 |
+| Outline | 1.6:1, long side south, 46% at start | 196.128 x 122.580 um (24,041.4 um2), 1.6000:1, 46.00%, frozen with the south pin spacing | 13 |
+| Vt mix | SLVT at most 25% of cells | 6.9% | 13 |
+| Static IR drop | 3% per rail at SS | 1.91% on VDD, 1.70% on VSS, at the bank macros | 13 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 33.6 / 269.4 ps, clk_ring 7.6 / 143.5 ps | 13 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 13 |
+| Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95% | 13 |
+
+Open for the derivative: the die-area goal from the frozen outline, the
+hand-off views, the faults check (no entries yet), mutant 15 of its draw
+(runs/r07_derivative_first_pass.rst, section 4), and placement steered into
+the planned regions (the cost lanes lie west of the butterflies, which stand
+under the middle and east of the bank band). Macro figures are estimates, as
+for the block.
+
 ## Release 1.0
 
 Version 1.0 is the commit that adds this section. Its RTL, constraints, flow
@@ -98,9 +149,9 @@ minutes 17 seconds, every check run and nothing open) gave:
     SIGNOFF PASS cd_tracker: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The release is the repository. `make signoff` on a clean checkout rebuilds
-every result in about 17 minutes on 15 cores and ends with `make handoff`,
-which writes the views for the top level into `build/handoff` and checks
-them:
+every result in about 17 minutes on 15 cores for the block, and ends with
+`make handoff`, which writes the views for the top level into
+`build/cd_tracker/handoff` and checks them:
 
 | View | File |
 |---|---|
@@ -143,15 +194,18 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model checks, the testbench with coverage and mutants under the
-sign-off command, synthesis, the flow through placement, the placed-design
+It runs the model checks and then, for each level, the testbench with
+coverage and mutants under the sign-off command, synthesis, the flow through placement, the placed-design
 checks, the early sign-off on the placed DEF, the floorplan and scan target
 check, the SLVT share, the equivalence proof of the placed netlist and the
 clock gating check of the placed netlist.
 
-Other targets: `make synth` (add `BUTTERFLIES=4` for the other size),
+Every target takes `LEVEL=cd_tracker` (the default) or
+`LEVEL=cd_tracker_x4`, and builds into `build/LEVEL`. `make ci` and
+`make signoff` run both levels in turn. Other targets: `make synth`,
 `make layout` (through placement), `make layout-routed` (to GDS),
-`make handoff` (the hand-off views), `make clock-gating`, `make margins`
-(setup and hold margins by unit from the last sign-off run), and
-`make signoff` (the whole flow, the whole sign-off with its faults check, the
-own checks, the hand-off views and the margins, outside CI). `build/` holds every result and is not committed.
+`make handoff` (the hand-off views, block only), `make clock-gating`,
+`make margins` (setup and hold margins by unit from the last sign-off run),
+and `make signoff` (the whole flow, the whole sign-off with the block's faults
+check, the own checks, the block's hand-off views and the margins, outside
+CI). `build/` holds every result and is not committed.
