@@ -168,12 +168,13 @@ The sign-off command draws the mutants for each level, and three survive in
 the derivative. Mutant 6 (bank 5's write enable register stuck at 1) and
 mutant 95 (the loop filter's divide window open in every phase) are the
 block's mutants 5 and 95, which runs/r03_mutants.rst argues can change no
-output. Mutant 15 holds the reset input of a bank's clock gate wrapper at 1, so
-that the gate is open in every cycle (the command reports it at bank 0's
-address gate, in the logic of bank 7's write gate). It was not argued
-or answered by a test, and it stands as an open weakness of the bench until
-the derivative's closure, where a new test goes into a file beside the
-locked bench.
+output. Mutant 15 holds the reset input of bank 7's macro write clock gate at 1
+(the command names the signal by bank 0's address gate, whose net it
+shares), so the macro's write clock runs in every cycle. The macro writes
+only at an edge where its write enable, the bank's write_q, is high, and at
+every such edge the gate is open without the mutant too, so the extra edges
+write nothing and no output can change. Like mutant 95, it adds clock
+activity alone.
 
 5 Timing by class
 =================

@@ -111,8 +111,8 @@ of commit 42f2958, and run 14, a clean `make signoff` of commit a9e74f3 with
 the locked limits beside it, which repeated them and passed the record check.
 Both gave SIGNOFF PASS for the derivative at its present limits, and every
 own check passed. The derivative is nevertheless **not signed off yet**: its
-die-area goal is not yet in the limits, its faults and hand-off views are not
-written, and one surviving mutant is not answered.
+die-area goal is not yet in the limits, and its faults and hand-off views are
+not written.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -130,8 +130,7 @@ written, and one surviving mutant is not answered.
 | Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95% | 13 |
 
 Open for the derivative: the die-area goal from the frozen outline, the
-hand-off views, the faults check (no entries yet), mutant 15 of its draw
-(runs/r07_derivative_first_pass.rst, section 4), and placement steered into
+hand-off views, the faults check (no entries yet), and placement steered into
 the planned regions (the cost lanes lie west of the butterflies, which stand
 under the middle and east of the bank band). Macro figures are estimates, as
 for the block.
