@@ -93,3 +93,11 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_block_cycles"
 max    = 6000
+
+# ---------------------------------------------------------------------------
+# Outline, frozen after the first full pass (196.128 x 122.580 um)
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 24042
