@@ -636,21 +636,38 @@ with channels of 22.1 um, as in the block, and the band and the history
 macros sit 10.368 um further east than the block's rule alone would put them,
 which centres the band in the wider core (section 12.2). Placement puts the
 butterflies under the middle and east of the bank band with the network's
-registers between them and the channel mouths, the cost lanes west of them,
-the coefficient generator between them and the south band, and the ring
-node, crossings and loop filter in the west.
+registers between them and the channel mouths, the coefficient generator
+between them and the south band, and the ring node, crossings and loop filter
+in the west.
+
+The eight cost lanes stand west of the butterflies, between them and the loop
+filter, and are not held to a region. Each lane takes one butterfly output
+word per cycle of the last inverse stage into its input registers, and its
+total goes to the sequencer after each of the three inverse transforms, which
+sums the lanes into the costs for the loop filter. The wires from the
+butterflies are long (up to about 140 um from butterfly 3 to lanes 6 and 7)
+but not critical: those paths keep more than 400 ps at SS, with wire 4 to 8%
+of their delay. A lane's critical paths lie inside it, in the square of the
+error (error_1 to square_2) and the error itself (real_0 to error_1), where
+wire is under 1% of the delay. A lane beside its butterfly would shorten the
+input wires and gain no margin, so the plan's placement beside the
+butterflies is not forced.
 
 14.5 Power grid
 ---------------
 
-The grid is the block's (section 12.4) with one addition. Between a quarter
-and about two thirds of the core height, where the butterflies and cost lanes
-stand, every M6 strap has a second strap of its net 1.35 um north of it, so
-that current in the M5 straps there runs half as far to an M6 strap. The
-vertical straps keep their pitch, because their offset to the bank pin edges
-decides whether the bank pins can be reached (section 12.2). The sign-off
-power of the first pass (run 13 in runs/) is 55.0 mW at SS with the workload's
-activity, 37.5 mW of it in the macros with their added power. The static drop
-is 1.91% on VDD and 1.70% on VSS, both at the bank macros' supply pins,
-against 3% per rail. Over the butterflies it is at most 1.11% (VDD) and 0.85%
-(VSS).
+The grid is the block's (section 12.4), with the vertical straps moved with
+the bank band. A grid with every M6 strap doubled between a quarter and about
+two thirds of the core height, over the butterflies and cost lanes, was
+routed and measured against it. The added straps took 7.5% of the M6 routing
+resources of the global route and changed the static drop by at most
+0.08 points in any unit, in either direction, and by 0.02 points at the worst
+pin, so they are not used. The worst drop lies at the bank macros' supply
+pins, which take each bank's 2.0 mW from the M4 and M5 straps and which M6
+straps over the centre do not reach.
+
+The sign-off power is 54.9 mW at SS with the workload's activity, 37.5 mW of
+it in the macros with their added power. The static drop is 1.93% on VDD and
+1.70% on VSS, both at the bank macros' supply pins, against 3% per rail. Over
+the butterflies it is at most 1.09% (VDD) and 0.81% (VSS). The run record of
+the derivative's closure gives both grids' drop by unit.

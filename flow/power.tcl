@@ -30,17 +30,6 @@ foreach {layer width pitch offset} $grid_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
 }
 
-# Centre band: horizontal straps added between the regular ones
-set core_height [microns [[[ord::get_db_block] getCoreArea] dy]]
-lassign $grid_centre_span span_start span_end
-foreach {layer width pitch offset} $grid_centre_straps {
-  set first [expr {$offset + $pitch * ceil(($span_start * $core_height - $offset) / $pitch)}]
-  set count [expr {int(floor(($span_end * $core_height - $first) / $pitch)) + 1}]
-  puts [format "centre straps on %s: %d pairs from %.3f um" $layer $count $first]
-  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $first \
-    -number_of_straps $count
-}
-
 # Vias from M6 up are spread to the pitches that the rule deck needs for V6
 # and V8 spacing; the default arrays are too dense.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -106,13 +106,6 @@ set grid_straps {
                        M9     1.600  21.60   5.400
 }
 
-# Added straps between the regular ones over a band of the core, given as
-# shares of its height, where the derivative's butterflies and cost lanes
-# draw the most current. The block has none.
-#                      layer  width  pitch  offset
-set grid_centre_straps {}
-set grid_centre_span   {0.25 0.68}
-
 set cut_pitch_m6_m7    0.078
 set cut_pitch_m8_m9    0.114
 set m8_resistance      8.4e-3
@@ -207,11 +200,3 @@ set filler_masters     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75
                         FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules   $platform_dir/rcx_patterns.rules
 
-# ============================================================================
-# Level
-# ============================================================================
-
-# The derivative's settings override those above
-if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
-  source $::env(LEVEL_SETTINGS)
-}

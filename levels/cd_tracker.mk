@@ -4,7 +4,6 @@
 
 BUTTERFLIES    := 2
 DESIGN_JSON    := design.json
-LEVEL_SETTINGS :=
 DOC_PICTURE    := doc/layout.png
 LEVEL_HANDOFF  := yes
 

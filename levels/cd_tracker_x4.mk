@@ -6,7 +6,6 @@
 # of the RTL, and synthesis also takes the parameter
 BUTTERFLIES    := 4
 DESIGN_JSON    := designs/cd_tracker_x4.json
-LEVEL_SETTINGS := flow/settings_cd_tracker_x4.tcl
 DOC_PICTURE    := doc/layout_x4.png
 
 # Views of the first pass are not written yet
