@@ -62,12 +62,14 @@ EQUIV_BUDGET_S ?= 1800
 # The checker refuses inputs that are reached through a link or lie in its
 # working folder, so it runs in the real folder with its inputs one below.
 # Scan outputs come off both designs, and scan_en is held low. Every
-# flavour is read, because the layout adds RVT lockup latches.
+# flavour is read, because the layout adds RVT lockup latches. The
+# reference takes the level's defines alone, as every reader of the RTL
+# does, so a level whose description lost its define fails here.
 define run_equivalence
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR)/inputs
 	@echo "equivalence: $(EQUIV_NETLIST) against the RTL, in $(EQUIV_DIR)"
-	@$(SYNTHESIS) ref --top $(DESIGN) -G BUTTERFLIES=$(BUTTERFLIES) $(addprefix -D ,$(RTL_DEFINES)) \
+	@$(SYNTHESIS) ref --top $(DESIGN) $(addprefix -D ,$(RTL_DEFINES)) \
 	    $(foreach lib,$(SLOW_ALL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --all-boxes \
 	    --findings $(EQUIV_DIR)/inputs/reference.findings \
