@@ -185,21 +185,25 @@ ci-level:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level in turn: the whole flow to GDS, the whole sign-off, then the
-# project's own checks. A level's result is its sign-off verdict once its
-# own checks have run, and every level runs whatever an earlier one gave.
+# Every level in turn: the whole flow to GDS, the hand-off views, the whole
+# sign-off, then the project's own checks. A level's result is its sign-off
+# verdict once its views and own checks have run, and every level runs
+# whatever an earlier one gave.
 signoff:
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
 	exit $$status
 
+# The views are built ahead of the sign-off, whose rebuilt check compares
+# them with the committed copies under views/. A failed hand-off target
+# fails the level but lets the sign-off and the own checks run.
 signoff-level: synth
 	$(MAKE) layout-routed
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
+	status=0; $(MAKE) handoff || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) signoff-own-checks && $(MAKE) margins && exit $$status
 
-# The project's own checks on the final layout, and the hand-off views with
-# their read-back and their comparison against flat timing
+# The project's own checks on the final layout
 signoff-own-checks:
 	$(MAKE) layout-check
 	$(MAKE) layout-vt-share LAYOUT_VT_NETLIST=$(BUILD)/layout/final.v
@@ -208,7 +212,6 @@ signoff-own-checks:
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) xcheck
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/layout/final.v
-	$(if $(filter yes,$(LEVEL_HANDOFF)),$(MAKE) handoff)
 	$(MAKE) clock-gating CLOCK_GATING_NETLIST=$(BUILD)/layout/final.v
 
 # Setup margins at SS and hold margins at FF by unit, read from the

@@ -75,7 +75,11 @@ def main():
     if orphans:
         sys.exit(f"{len(orphans)} cells are placed nowhere: {', '.join(sorted(orphans)[:10])}")
 
-    merged.write(arguments.out)
+    # Without timestamps the same layout always gives the same bytes, so the
+    # hand-off checksum of the GDS repeats from one build to the next.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(arguments.out, options)
     print(f"wrote {arguments.out}: {sum(1 for _ in merged.each_cell())} cells, "
           f"black boxes {', '.join(sorted(boxes)) or 'none'}")
 

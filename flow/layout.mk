@@ -209,6 +209,7 @@ layout-clean:
 # ============================================================================
 
 HANDOFF_DIR       ?= build/handoff
+HANDOFF_NAME      ?= $(DESIGN)
 HANDOFF_CHECK_EXE ?= openroad
 HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/model_sdc
 
@@ -220,11 +221,12 @@ $(HANDOFF_STAMP): FORCE flow/handoff.tcl flow/handoff_sdc.tcl
 	@md5sum flow/handoff.tcl flow/handoff_sdc.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) \
-              HANDOFF_SDC=$(HANDOFF_MODEL_SDC)/$(notdir $(SDC_FUNC))
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NAME=$(HANDOFF_NAME) \
+              LEVEL=$(LEVEL) HANDOFF_SDC=$(HANDOFF_MODEL_SDC)/$(notdir $(SDC_FUNC))
 
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).lef $(DESIGN)_ss.lib \
-                   $(DESIGN)_ff.lib $(DESIGN).v $(DESIGN).spef south_pins.txt) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAME).gds $(HANDOFF_NAME).lef \
+                   $(HANDOFF_NAME)_ss.lib $(HANDOFF_NAME)_ff.lib $(HANDOFF_NAME).v $(HANDOFF_NAME).spef \
+                   south_pins.txt) \
                  $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)))
 
 # The timing models are written from copies of the constraints without the
@@ -232,21 +234,22 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).lef $(DESIG
 $(HANDOFF_MODEL_SDC)/$(notdir $(SDC_FUNC)): $(HANDOFF_STAMP) $(call stamp,constraints)
 	tclsh flow/handoff_sdc.tcl $(HANDOFF_MODEL_SDC) $(SDC_FUNC) $(SDC_COMMON)
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_STAMP) $(call stamp,settings) $(LAYOUT_DIR)/final.odb
+$(HANDOFF_DIR)/$(HANDOFF_NAME).lef: $(HANDOFF_STAMP) $(call stamp,settings) $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_ENV) HANDOFF_VIEW=abstract $(OPENROAD_EXE) $(LAYOUT_TOOL_FLAGS) -exit -no_splash \
 	  -log $(HANDOFF_DIR)/logs/abstract.log flow/handoff.tcl
 
 # One corner a session, so that each model has its own corner's delays
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_STAMP) $(call stamp,settings) $(HANDOFF_MODEL_SDC)/$(notdir $(SDC_FUNC)) \
-                                $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_STAMP) $(call stamp,settings) \
+                                      $(HANDOFF_MODEL_SDC)/$(notdir $(SDC_FUNC)) \
+                                      $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_ENV) HANDOFF_VIEW=$(subst ss,SS,$(subst ff,FF,$*)) $(OPENROAD_EXE) $(LAYOUT_TOOL_FLAGS) \
 	  -exit -no_splash -log $(HANDOFF_DIR)/logs/model_$*.log flow/handoff.tcl || { rm -f $@; exit 1; }
 
 # Clock-to-output, setup and hold of each model, read as a top would read them
-$(HANDOFF_DIR)/reports/model_%.txt: $(HANDOFF_STAMP) $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN).lef \
-                                    $(HANDOFF_DIR)/$(DESIGN).v
+$(HANDOFF_DIR)/reports/model_%.txt: $(HANDOFF_STAMP) $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib \
+                                    $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_DIR)/$(HANDOFF_NAME).v
 	@mkdir -p $(HANDOFF_DIR)/logs
 	$(HANDOFF_ENV) HANDOFF_VIEW=report_$(subst ss,SS,$(subst ff,FF,$*)) $(HANDOFF_CHECK_EXE) -exit -no_splash \
 	  -log $(HANDOFF_DIR)/logs/report_$*.log flow/handoff.tcl || { rm -f $@; exit 1; }
@@ -266,31 +269,36 @@ $(HANDOFF_DIR)/reports/ports_flat_%.txt: $(HANDOFF_STAMP) $(HANDOFF_MODEL_SDC)/$
 # A model may differ from the flat block by 2 ps at a port, a tenth of what a
 # port driver counted into its arcs would add. Three groups of ports are
 # reported but not judged, because the model cannot carry their constraint:
-# the reset pins and scan_in[0] to scan_in[6] reach their registers only under
-# set_max_delay -ignore_clock_latency (the reset bound, and the crossing from
-# the core budget into the chains that begin on clk_ring), and scan_en is held
-# by case analysis and has no arc.
+# the reset pins and the scan inputs of the chains that begin on clk_ring
+# reach their registers only under set_max_delay -ignore_clock_latency (the
+# reset bound, and the crossing from the core budget into those chains), and
+# scan_en is held by case analysis and has no arc.
 PORT_SLACK_TOLERANCE_PS := 2
-PORT_SLACK_EXEMPT       := 'rst_(core|ring)_n' 'scan_en' 'scan_in\[[0-6]\]'
+PORT_SLACK_EXEMPT       := 'rst_(core|ring)_n' 'scan_en'
 
+# The chains that begin on clk_ring are read from the chain list, because the
+# stitch decides them
 $(HANDOFF_DIR)/reports/ports_%.check: $(HANDOFF_DIR)/reports/ports_model_%.txt \
-                                      $(HANDOFF_DIR)/reports/ports_flat_%.txt scripts/compare_port_slacks.py
+                                      $(HANDOFF_DIR)/reports/ports_flat_%.txt scripts/compare_port_slacks.py \
+                                      $(LAYOUT_DIR)/scan_chains.txt
+	ring_chains=$$(awk 'NR > 1 && $$2 == 0 && $$4 == "clk_ring" {print $$1}' $(LAYOUT_DIR)/scan_chains.txt \
+	  | paste -s -d '|'); \
 	python3 scripts/compare_port_slacks.py --label $* --tolerance-ps $(PORT_SLACK_TOLERANCE_PS) \
-	  $(addprefix --exempt ,$(PORT_SLACK_EXEMPT)) \
+	  $(addprefix --exempt ,$(PORT_SLACK_EXEMPT)) --exempt "scan_in\[($$ring_chains)\]" \
 	  --model $(HANDOFF_DIR)/reports/ports_model_$*.txt --flat $(HANDOFF_DIR)/reports/ports_flat_$*.txt > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/final.gds
+$(HANDOFF_DIR)/$(HANDOFF_NAME).gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/final.v
+$(HANDOFF_DIR)/$(HANDOFF_NAME).v: $(LAYOUT_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(DESIGN).spef: $(LAYOUT_DIR)/final.spef
+$(HANDOFF_DIR)/$(HANDOFF_NAME).spef: $(LAYOUT_DIR)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -310,9 +318,21 @@ HANDOFF_REPORTS := $(foreach corner,ss ff,$(addprefix $(HANDOFF_DIR)/reports/, \
                      model_$(corner).txt ports_model_$(corner).txt ports_flat_$(corner).txt ports_$(corner).check))
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
+	rm -f $(HANDOFF_DIR)/MD5SUMS
 	$(HANDOFF_ENV) HANDOFF_VIEW=check $(HANDOFF_CHECK_EXE) -exit -no_splash \
 	  -log $(HANDOFF_DIR)/logs/check.log flow/handoff.tcl
 	cd $(HANDOFF_DIR) && md5sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) > MD5SUMS
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
+
+# The abstract and the two timing models are committed under views/, where
+# the sign-off compares them with every rebuild. Layout, netlist and
+# parasitics stay in the build folder with their checksums.
+VIEWS_DIR   ?= views
+VIEWS_FILES := $(HANDOFF_NAME).lef $(HANDOFF_NAME)_ss.lib $(HANDOFF_NAME)_ff.lib
+
+.PHONY: views
+views: handoff
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/

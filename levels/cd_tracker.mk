@@ -5,7 +5,7 @@
 BUTTERFLIES    := 2
 DESIGN_JSON    := design.json
 DOC_PICTURE    := doc/layout.png
-LEVEL_HANDOFF  := yes
+HANDOFF_NAME   := cd_tracker
 
 # Layout results repeat exactly only at one thread count
 TOOL_THREADS   ?= 4

@@ -8,8 +8,9 @@ BUTTERFLIES    := 4
 DESIGN_JSON    := designs/cd_tracker_x4.json
 DOC_PICTURE    := doc/layout_x4.png
 
-# Views of the first pass are not written yet
-LEVEL_HANDOFF  := no
+# Hand-off files carry the level's name, while the cell inside them stays
+# cd_tracker
+HANDOFF_NAME   := cd_tracker_x4
 
 # Layout results repeat exactly only at one thread count
 TOOL_THREADS   ?= 8

@@ -105,6 +105,25 @@ modes  = ["func"]
 reason = "snapshot and status words, held from the request until the acknowledge and loaded on the synchronized request"
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The abstract and the timing models under views/ equal those that make
+# handoff writes from the routed database
+
+[[rebuilt]]
+committed = "views/cd_tracker.lef"
+built     = "build/cd_tracker/handoff/cd_tracker.lef"
+
+[[rebuilt]]
+committed = "views/cd_tracker_ss.lib"
+built     = "build/cd_tracker/handoff/cd_tracker_ss.lib"
+
+[[rebuilt]]
+committed = "views/cd_tracker_ff.lib"
+built     = "build/cd_tracker/handoff/cd_tracker_ff.lib"
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 

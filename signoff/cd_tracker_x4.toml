@@ -103,3 +103,22 @@ scheme = "qualified"
 from   = ["u_config_sync.holding", "u_status_sync.holding"]
 modes  = ["func"]
 reason = "snapshot and status words, held from the request until the acknowledge and loaded on the synchronized request"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The abstract and the timing models under views/ equal those that make
+# handoff writes from the routed database
+
+[[rebuilt]]
+committed = "views/cd_tracker_x4.lef"
+built     = "build/cd_tracker_x4/handoff/cd_tracker_x4.lef"
+
+[[rebuilt]]
+committed = "views/cd_tracker_x4_ss.lib"
+built     = "build/cd_tracker_x4/handoff/cd_tracker_x4_ss.lib"
+
+[[rebuilt]]
+committed = "views/cd_tracker_x4_ff.lib"
+built     = "build/cd_tracker_x4/handoff/cd_tracker_x4_ff.lib"
