@@ -321,34 +321,56 @@ lanes (cd_tracker design specification, section 14), was reviewed once
 against the requirements and the released block, for failures in ordinary
 operation, at limits and mode changes, and against the budgets. The schedule,
 the bank mapping at four butterflies, the network widths, the lanes, the
-outline, the chain length and the cell ceiling held. The three findings below
-held for that plan and are fixed.
+outline, the chain length and the cell ceiling held. Findings D1 and D2
+held for that plan and are fixed. Finding D3 was reasoned from the block's
+figures, and the derivative's measured drop did not bear it out, as its row
+says.
 
 ====  ========  ==========================================  ==========================================  ==================================
 No.   Severity  Failing case                                Fix                                         Covered by
 ====  ========  ==========================================  ==========================================  ==================================
-D1    Serious   The top's BUTTERFLIES defaulted to 2 and    The default of BUTTERFLIES is the define    The derivative's ``+test=workload``
-                read no define, the bench sets no           CD_TRACKER_BUTTERFLIES, 2 when it is not    measures 5,303 cycles against
-                parameter, and synthesis was given 2. The   set. The derivative's design description    6,000. The derivative's placed
-                derivative's bench, coverage and mutants    defines it as 4 for every reader of the     netlist is proved equal to its RTL
-                would have run two butterflies (9,907       RTL, and its synthesis also takes           with the define in CI. The
-                cycles against 6,000), while its netlist    BUTTERFLIES = 4 (cd_tracker design          block's synthesized netlist is the
-                was built at another size.                  specification, sections 1.1 and 14.1).      same as release 1.0's, byte for
-                                                                                                        byte, and the block's record
-                                                                                                        check passes in the run that
-                                                                                                        builds both levels.
+D1    Serious   The top's BUTTERFLIES defaulted to 2 and    The default of BUTTERFLIES is the define    The derivative's
+                read no define, the bench sets no           CD_TRACKER_BUTTERFLIES, 2 when it is not    ``+test=workload`` measures 5,303
+                parameter, and synthesis was given 2. The   set. The derivative's design description    cycles, and its own run
+                derivative's bench, coverage and mutants    defines it as 4 for every reader of the     ``+test=workload_x4`` holds the
+                would have run two butterflies (9,907       RTL, and its synthesis also takes           same script to 5,320 cycles. The
+                cycles against 6,000), while its netlist    BUTTERFLIES = 4 (cd_tracker design          fault
+                was built at another size.                  specification, sections 1.1 and 14.1).      ``butterflies_define_missing``
+                                                                                                        fails the sign-off command's rtl
+                                                                                                        check, which reads the RTL with
+                                                                                                        two butterflies against the
+                                                                                                        netlist of four. Without the
+                                                                                                        define the CI proof of the placed
+                                                                                                        netlist ends undecided, so CI
+                                                                                                        fails too. The block's synthesized
+                                                                                                        netlist is the same as release
+                                                                                                        1.0's, byte for byte, and the
+                                                                                                        block's record check passes in the
+                                                                                                        run that builds both levels.
 
 D2    Serious   Both levels would have read build/synth     Each level builds under build/LEVEL with    One clean ``make signoff`` of
                 and build/layout, so a clean build of both  its own sign-off configuration and          both levels, in which the block's
                 would judge one level on the other's        recorded figures, ``make signoff`` builds   record check passes against
                 database, and one status could not say      both, and the README gives the status of    release 1.0's figures and the
                 that the block is signed off and the        each level.                                 derivative's figures are
-                derivative is not.                                                                      recorded.
+                derivative is not.                                                                      recorded. The fault
+                                                                                                        ``block_build_folder`` points the
+                                                                                                        derivative's configuration at the
+                                                                                                        block's build, which fails the
+                                                                                                        rtl check (netlist of two
+                                                                                                        butterflies, RTL of four).
 
-D3    Serious   The block's grid already dropped 1.56% on   The grid is sized again for the             The derivative's sign-off drop of
-                VSS at 40 mW, and the derivative doubles    derivative: M6 straps are doubled over the  1.91% on VDD and 1.70% on VSS,
-                the switching of butterflies, cost lanes    centre band where the butterflies and cost  worst at the bank macros' supply
-                and bank accesses in the centre at the      lanes stand (cd_tracker design              pins, and at most 1.11% over the
-                same strap pitch.                           specification, section 14.5). The split of  butterflies (run 13 in runs/).
-                                                            the 3% with the top stays open.
+D3    Serious   The block's grid already dropped 1.56% on   The grid was sized again from the           Two routed runs of the derivative
+                VSS at 40 mW, and the derivative doubles    derivative's power. The block's grid        with the sign-off's IR check:
+                the switching of butterflies, cost lanes    holds it within 3%, so the M6 straps that   1.93% VDD and 1.70% VSS with the
+                and bank accesses in the centre at the      were doubled over the centre band were      block's grid, 1.91% and 1.70%
+                same strap pitch.                           taken out (cd_tracker design                with the added straps, worst at
+                                                            specification, section 14.5). The split of  the bank macros in both and at
+                                                            the 3% with the top stays open.             most 1.11% over the butterflies
+                                                                                                        (runs 13 and 15 in runs/). No
+                                                                                                        fault is planted, because the
+                                                                                                        failing case did not occur: the
+                                                                                                        grid that the finding doubts
+                                                                                                        passes.
+
 ====  ========  ==========================================  ==========================================  ==================================

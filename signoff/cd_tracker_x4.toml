@@ -47,6 +47,15 @@ input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The activity comes from the block's workload run; test=workload_x4 repeats
+# that script with the derivative's cycle budget and would give the same
+[power]
+workload = "test=workload"
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
@@ -122,3 +131,111 @@ built     = "build/cd_tracker_x4/handoff/cd_tracker_x4_ss.lib"
 [[rebuilt]]
 committed = "views/cd_tracker_x4_ff.lib"
 built     = "build/cd_tracker_x4/handoff/cd_tracker_x4_ff.lib"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# R1, the loop step without its gain 1/L
+[[fault]]
+name    = "loop_without_gain"
+patch   = "tests/faults/loop_without_gain.patch"
+command = "make model-checks"
+says    = "FAIL  settle L=8"
+
+# R2, tap_req sent before setting_ack
+[[fault]]
+name  = "request_before_ack"
+patch = "tests/faults/request_before_ack.patch"
+fails = "bench:run/test=protocol"
+
+# R3, drains between stages push the block past its cycle budget, which at
+# four butterflies only the run held to 5,032 + R + W cycles sees
+[[fault]]
+name  = "drain_between_stages"
+patch = "tests/faults/drain_between_stages.patch"
+fails = "bench:run/test=workload_x4"
+
+# R4, the lookup without its first-order interpolation
+[[fault]]
+name    = "lookup_without_interpolation"
+patch   = "tests/faults/lookup_without_interpolation.patch"
+command = "make model-checks"
+says    = "FAIL  12-bit result error"
+
+# R5, a history entry subtracted before the fill count allows it
+[[fault]]
+name  = "subtract_before_full"
+patch = "tests/faults/subtract_before_full.patch"
+fails = "bench:run/test=history"
+
+# R6, the core reset leaves the setting at its reset value
+[[fault]]
+name  = "setting_not_restored"
+patch = "tests/faults/setting_not_restored.patch"
+fails = "bench:run/test=resets"
+
+# R7, clock gates not opened by the synchronous reset, in the bench
+[[fault]]
+name  = "gate_closed_in_reset"
+patch = "tests/faults/gate_closed_in_reset.patch"
+fails = "bench:run/test=resets"
+
+# R7, clock gates not opened by the synchronous reset, in four states
+[[fault]]
+name    = "gate_closed_in_reset_xcheck"
+patch   = "tests/faults/gate_closed_in_reset.patch"
+command = "make xcheck LEVEL=cd_tracker_x4"
+says    = "four-state reset check: FAIL"
+
+# R8, a ring header taken without an idle beat before it
+[[fault]]
+name  = "header_without_idle"
+patch = "tests/faults/header_without_idle.patch"
+fails = "bench:run/test=resets"
+
+# S1, tap beats of an earlier request kept after a core reset
+[[fault]]
+name  = "beats_kept_after_reset"
+patch = "tests/faults/beats_kept_after_reset.patch"
+fails = "bench:run/test=resets"
+
+# S2, status holding registers that follow their source in a core reset
+[[fault]]
+name  = "holding_loaded_in_reset"
+patch = "tests/faults/holding_loaded_in_reset.patch"
+fails = "bench:run/test=resets"
+
+# S3, the setting accumulator without fraction bits
+[[fault]]
+name    = "setting_without_fraction"
+patch   = "tests/faults/setting_without_fraction.patch"
+command = "make model-checks"
+says    = "FAIL  small error"
+
+# S4, setting_ack not ignored after a core reset
+[[fault]]
+name  = "ack_not_ignored_after_reset"
+patch = "tests/faults/ack_not_ignored_after_reset.patch"
+fails = "bench:run/test=resets"
+
+# S4, the table written inside the window after a core reset
+[[fault]]
+name  = "table_inside_reset_window"
+patch = "tests/faults/table_inside_reset_window.patch"
+fails = "bench:run/test=resets"
+
+# D1, the design description without the butterfly define
+[[fault]]
+name  = "butterflies_define_missing"
+patch = "tests/faults/butterflies_define_missing.patch"
+fails = "rtl:registers"
+
+# D2, the derivative judged on the block's build folder
+[[fault]]
+name  = "block_build_folder"
+patch = "tests/faults/block_build_folder.patch"
+fails = "rtl:registers"
+# The copy of the build holds only the large files that the configuration
+# reads without the patch, so the block's are named here
+needs = ["build/cd_tracker/layout/final.def", "build/cd_tracker/synth/cd_tracker.v"]

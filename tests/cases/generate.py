@@ -646,8 +646,8 @@ def standard_start(run, ack_latency=1, **values):
     run.enable(ack_latency)
 
 
-def run_workload(pool):
-    run = Run("workload", pool, 11)
+def run_workload(pool, name="workload", block_budget=9640):
+    run = Run(name, pool, 11)
     run.dispersion = 60.0
     run.drift = 0.75
     standard_start(run, 256, averaging=7, offset=64, step_limit=256, radius=3200, overlap=64,
@@ -658,9 +658,15 @@ def run_workload(pool):
         run.run_block(latency=32, ack_latency=256, during=during)
     # With two butterflies the block sequence of the design specification
     # takes at most 9,640 + R + W cycles
-    run.command(OP_FIGURE, a=1, b=run.requests, c=9640 + 32 + 256)
+    run.command(OP_FIGURE, a=1, b=run.requests, c=block_budget + 32 + 256)
     run.finish()
     return run
+
+
+# The same script held to the derivative's budget of 5,032 + R + W cycles,
+# for the four-butterfly level alone
+def run_workload_x4(pool):
+    return run_workload(pool, "workload_x4", 5032)
 
 
 def run_resets(pool):
@@ -1098,7 +1104,8 @@ def main():
     pool = make_pool()
     write_taps(os.path.join(HERE, "pool_taps.hex"), pool)
     write_lookup_files(HERE)
-    builders = [run_workload, run_resets, run_history, run_window, run_loop, run_protocol, run_extremes]
+    builders = [run_workload, run_workload_x4, run_resets, run_history, run_window, run_loop, run_protocol,
+                run_extremes]
     for builder in builders:
         run = builder(pool)
         run.write_files(HERE)
