@@ -14,16 +14,16 @@ cd_tracker,synth_cells,42464
 cd_tracker,timed_endpoints,30944
 cd_tracker,wire_length_um,312227
 cd_tracker_x4,bench_block_cycles,5303
-cd_tracker_x4,cell_area_um2,9854.61
+cd_tracker_x4,cell_area_um2,9823.97
 cd_tracker_x4,core_area_um2,23357.6
 cd_tracker_x4,die_area_um2,24041.4
 cd_tracker_x4,excepted_endpoints,568
 cd_tracker_x4,exceptions,9
-cd_tracker_x4,hold_slack_ns,0.010333
+cd_tracker_x4,hold_slack_ns,0.009956
 cd_tracker_x4,max_delays_ns,10.8888
 cd_tracker_x4,period_ns,0.8888
-cd_tracker_x4,power_mw,54.9738
-cd_tracker_x4,setup_slack_ns,0.033386
+cd_tracker_x4,power_mw,54.9164
+cd_tracker_x4,setup_slack_ns,0.031474
 cd_tracker_x4,synth_cells,58300
 cd_tracker_x4,timed_endpoints,37718
-cd_tracker_x4,wire_length_um,420732
+cd_tracker_x4,wire_length_um,416787
