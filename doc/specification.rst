@@ -586,7 +586,7 @@ Network                  four words a cycle each    eight words a cycle each way
 Cycle budget             9,640 + R + W              5,032 + R + W, 5,320 at the latency maxima
 Throughput limit         11,000 cycles              6,000 cycles
 Cells, synthesized       42,464                     58,300
-Cells, placed            50,587                     68,734 (first pass)
+Cells, placed            50,587                     68,348
 Die                      174.96 x 109.35 um         196.128 x 122.580 um
 Scan chain length        615 or 616 flops           757 or 758 flops
 ======================== ========================== ==========================================
@@ -615,9 +615,9 @@ The first synthesis at four butterflies gave 58,300 cells and 8,321.5 um2:
 19,789 in the butterflies, 12,756 in the coefficient generator, 8,120 in the
 cost lanes, 4,267 in the bank wrappers, 3,268 in the loop filter, 3,171 in the
 sequencer, 2,371 in the chirp accumulator, 1,763 in ingest and about 2,800 in
-the ring, crossings and glue. Its first pass (run 13 in runs/) placed 68,734
-cells with the tree, the hold buffers and the taps, 4% above the planned
-66,000, so the planned size stands.
+the ring, crossings and glue. The signed-off layout (run 17 in runs/) places
+68,348 cells with the tree and the hold buffers, taps and macros aside, 3.6%
+above the planned 66,000, so the planned size stands.
 
 14.4 Outline and floorplan
 --------------------------

@@ -17,10 +17,11 @@ last inverse stage delivers two words per butterfly and cycle. The eight banks
 and the eight coefficient lookup lanes stay at full size.
 
 The repository holds two levels of the same RTL. `cd_tracker`, the block
-above, is signed off and released as version 1.0. `cd_tracker_x4`, the
+above, was signed off and released as version 1.0. `cd_tracker_x4`, the
 derivative with four butterflies and eight cost lanes held to 6,000 cycles
-per block in an outline of its own, has had its first full pass and is
-**not signed off yet** (section Derivative cd_tracker_x4 below).
+per block in an outline of its own, is **signed off** too, and version 1.1
+releases both levels (section Release 1.1 below). A chip holds one of the
+two sizes, since both lay out a cell named `cd_tracker`.
 
 ![Placed cells coloured by unit: the eight banks along the north edge with their registers below them, butterflies in the centre and east, tap ingest south of the bank channel, the coefficient generator across the south band, and the tap, coefficient and setting pins on the south edge](doc/layout.png)
 
@@ -39,7 +40,9 @@ command gave **SIGNOFF PASS** and every own check passed, so the block is
 derivative was added, runs 13 and 14 (clean `make signoff` of both levels,
 commits 42f2958 and a9e74f3) gave the block every figure of run 8 again, and
 run 14 passed its record check with the locked limits beside it
-(runs/r07_derivative_first_pass.rst).
+(runs/r07_derivative_first_pass.rst). Run 17 of release 1.1 gave them once
+more, with 14 of 14 faults and the block's committed views equal to the
+rebuilt ones (runs/r08_derivative_closure.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -82,7 +85,8 @@ Closed:
   gating, scan shift simulation and four-state simulation, each seen to fail
   on a bad input. Setup and hold margins by unit are in the run record.
 - Hand-off views (`make handoff`), read back and compared with flat timing of
-  the block.
+  the block. The abstract and both timing models are committed under
+  `views/`, and the sign-off compares them with every rebuild.
 
 Open:
 
@@ -101,39 +105,91 @@ Open:
 
 The derivative is built with `LEVEL=cd_tracker_x4` on any target, into
 `build/cd_tracker_x4`, and judged by `signoff/cd_tracker_x4.toml` with its
-locked limits (design specification, section 14). Its first full pass and
-the clean builds that followed are recorded in runs/r07_derivative_first_pass.rst.
+locked limits (design specification, section 14). Its first full pass is
+recorded in runs/r07_derivative_first_pass.rst and its closure in
+runs/r08_derivative_closure.rst.
 
-![Placed cells of cd_tracker_x4 coloured by unit](doc/layout_x4.png)
+![Placed cells of cd_tracker_x4 coloured by unit: the bank band along the north edge, the butterflies under its middle and east, the cost lanes in the west between the butterflies and the loop filter, and the coefficient generator across the south band](doc/layout_x4.png)
 
-Figures below come from run 13, a clean `make signoff SIGNOFF_FLAGS=--record`
-of commit 42f2958, and run 14, a clean `make signoff` of commit a9e74f3 with
-the locked limits beside it, which repeated them and passed the record check.
-Both gave SIGNOFF PASS for the derivative at its present limits, and every
-own check passed. The derivative is nevertheless **not signed off yet**: its
-die-area goal is not yet in the limits, and its faults and hand-off views are
-not written.
+Figures below come from run 17, one `make signoff SIGNOFF_FLAGS=--record`
+of commit e54178d that built and judged both levels, unless a row names
+another run. The sign-off command gave **SIGNOFF PASS** with the die-area
+goal of the frozen outline, 16 of 16 planted faults caught and the committed
+views equal to the rebuilt ones, and every own check passed, so the
+derivative is **signed off**.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +33.4 ps (func, SS) | 13 |
-| Hold, SS and FF | no negative slack | +10.3 ps (FF), +26.6 ps (SS) | 13 |
-| Throughput | 6,000 cycles per block | 5,303 cycles at the latency maxima | 13 |
-| Cells | at most 132,000; about 66,000 placed (estimate) | 68,734 placed, 58,300 synthesized | 13 |
-| Scan | 12 chains within 5% | 12 chains of 757 or 758, shift simulation passes | 13 |
-| Clock gating | throughout | 8,516 of 9,089 flops (93.7%) gated, the ungated holding flops listed with reasons | 13 |
-| Outline | 1.6:1, long side south, 46% at start | 196.128 x 122.580 um (24,041.4 um2), 1.6000:1, 46.00%, frozen with the south pin spacing | 13 |
-| Vt mix | SLVT at most 25% of cells | 6.9% | 13 |
-| Static IR drop | 3% per rail at SS | 1.91% on VDD, 1.70% on VSS, at the bank macros | 13 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 33.6 / 269.4 ps, clk_ring 7.6 / 143.5 ps | 13 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 13 |
-| Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95% | 13 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +31.5 ps (func, SS) | 17 |
+| Hold, SS and FF | no negative slack | +10.0 ps (FF), +28.5 ps (SS) | 17 |
+| Throughput | 6,000 cycles per block | 5,303 cycles at the latency maxima (budget 5,320) | 17 |
+| Cells | at most 132,000; about 66,000 placed (estimate) | 68,348 placed, 58,300 synthesized | 17 |
+| Scan | 12 chains within 5% | 12 chains of 757 or 758, shift simulation passes | 17 |
+| Clock gating | throughout | 8,516 of 9,089 flops (93.7%) gated, the ungated holding flops listed with reasons | 17 |
+| Outline | 1.6:1, long side south, 46% at start, frozen at 24,042 um2 | 196.128 x 122.580 um (24,041.4 um2), 1.6000:1, 46.00% | 17 |
+| Vt mix | SLVT at most 25% of cells | 8.1% | 17 |
+| Static IR drop | 3% per rail at SS | 1.93% (12.1 mV) on VDD, 1.70% on VSS, at the bank macros | 17 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 39.8 / 272.1 ps, clk_ring 4.9 / 150.4 ps | 17 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 17 |
+| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 16 of 16 planted faults caught | 17 |
 
-Open for the derivative: the die-area goal from the frozen outline, the
-hand-off views, the faults check (no entries yet), and placement steered into
-the planned regions (the cost lanes lie west of the butterflies, which stand
-under the middle and east of the bank band). Macro figures are estimates, as
-for the block.
+The closure took out the M6 straps that the first pass had doubled over the
+centre, because a routed run without them dropped 1.93% against 1.91% and
+they cost 7.5% of the M6 routing resources. It left the cost lanes where
+placement puts them, because their worst paths lie inside each lane with
+wire under 1% of the delay, while their input wires from the butterflies keep
+over 400 ps. The clk_core skew of 39.8 ps meets the 40 ps target of the
+specification with 0.2 ps to spare.
+
+Open for the derivative, as for the block: macro timing, power and IR drop
+rest on typical-only macro views and are estimates, the share of the IR-drop
+limit with the top is not agreed, and no top has been built with its views.
+Three mutants survive in its draw, each argued in runs/ to change no output.
+
+## Release 1.1
+
+Version 1.1 releases both levels: the block as signed off in release 1.0,
+with its hand-off views now committed, and the derivative cd_tracker_x4,
+signed off in run 17. Version 1.1 is the commit that adds this section. Its
+RTL, constraints, flow scripts, views and sign-off configuration equal those
+of commit e54178d, on which run 17 signed off both levels:
+
+    PASS  faults       14 of 14 items passed
+    SIGNOFF PASS cd_tracker: 30 passed; not applicable: frozen, antenna, levels, record
+    PASS  faults       16 of 16 items passed
+    SIGNOFF PASS cd_tracker_x4: 30 passed; not applicable: frozen, antenna, levels, record
+
+Nothing stands in signoff/pending. A clean `make signoff
+SIGNOFF_FLAGS=--release` of this commit, with an empty build folder and the
+locked limits beside the checkout, runs the release bars at both levels and
+rebuilds every figure above.
+
+The views for the top level are written by `make handoff LEVEL=cd_tracker`
+and `make handoff LEVEL=cd_tracker_x4` into `build/LEVEL/handoff`, and the
+abstract and the timing models of both levels are committed under `views/`
+(views/README.rst). The layout, netlist and parasitics are not committed. A
+rebuild from the release commit gives them with the checksums below, which
+run 17 gave.
+
+| View | cd_tracker | cd_tracker_x4 | Committed |
+|---|---|---|---|
+| Layout | cd_tracker.gds, MD5 ccf25eb807941b57ccb6dbf7f8d153cb | cd_tracker_x4.gds, MD5 bbdac7d6f4b16a92a4dcc43c88766cc2 | no |
+| Abstract | cd_tracker.lef | cd_tracker_x4.lef | views/ |
+| Timing models, mode func | cd_tracker_ss.lib, cd_tracker_ff.lib | cd_tracker_x4_ss.lib, cd_tracker_x4_ff.lib | views/ |
+| Routed netlist | cd_tracker.v, MD5 ef1b4a781f25691dd27be67d673e7690 | cd_tracker_x4.v, MD5 baccf80e19606b278eae931b0c4e250a | no |
+| Parasitics | cd_tracker.spef, MD5 33c4bc1bbe07d937e179d44025b6c7b5 | cd_tracker_x4.spef, MD5 7ca29fe0ec20c5248b654b5f2989dd7e | no |
+| Constraints of both modes | sdc/ | sdc/ | constraints/ |
+| South pin order | south_pins.txt | south_pins.txt | flow/south_pins.txt |
+| Checksums of every view | MD5SUMS | MD5SUMS | no |
+
+The integration notes (doc/integration.rst) give both levels' pins, clocks,
+port budgets, resets, power straps and models, section 11 for the
+derivative. Macro timing, power and IR drop rest on typical-only macro views
+and are estimates, the share of the IR-drop limit with the top is not
+agreed, no top level has been built with the views, and the models cannot
+carry the bounds of the reset pins and of the scan inputs of the chains that
+begin on clk_ring (scan_in[0] to scan_in[6] in the block, scan_in[0] to
+scan_in[5] in the derivative), which the top must apply itself.
 
 ## Release 1.0
 
@@ -203,8 +259,10 @@ Every target takes `LEVEL=cd_tracker` (the default) or
 `LEVEL=cd_tracker_x4`, and builds into `build/LEVEL`. `make ci` and
 `make signoff` run both levels in turn. Other targets: `make synth`,
 `make layout` (through placement), `make layout-routed` (to GDS),
-`make handoff` (the hand-off views, block only), `make clock-gating`,
-`make margins` (setup and hold margins by unit from the last sign-off run),
-and `make signoff` (the whole flow, the whole sign-off with the block's faults
-check, the own checks, the block's hand-off views and the margins, outside
-CI). `build/` holds every result and is not committed.
+`make handoff` (the hand-off views of the level, read back and compared with
+flat timing), `make views` (the hand-off views, then the abstract and models
+copied to `views/`), `make clock-gating`, `make margins` (setup and hold
+margins by unit from the last sign-off run), and `make signoff` (for each
+level the whole flow, the hand-off views, the whole sign-off with its faults
+check, the own checks and the margins, outside CI). `build/` holds every
+result and is not committed.
