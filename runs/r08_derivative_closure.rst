@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 ====================================================
-Runs 15 to 17: closure of cd_tracker_x4, release 1.1
+Runs 15 to 18: closure of cd_tracker_x4, release 1.1
 ====================================================
 
 1 Runs
@@ -25,6 +25,9 @@ Run   Commit       Wall time  What it did
                               on 5 jobs
 17    e54178d      41 min 6   ``make signoff SIGNOFF_FLAGS=--record`` of both
                               levels in the working folder, on 10 jobs
+18    a5cb7d6      45 min 49  Clean ``make signoff SIGNOFF_FLAGS=--release``
+                              of release 1.1, both levels, with the locked
+                              limits beside the checkout
 ===== ============ ========== ==================================================
 
 2 Power grid
@@ -259,7 +262,30 @@ the banks to the butterflies and +147.2 ps back. The clk_core skew meets the
 specification's 40 ps with 0.2 ps to spare: the repair round delayed one
 early branch, and routing moved the spread from its 36 ps aim to 39.8 ps.
 
-7 Not checked
+7 Release
+=========
+
+Run 18 checked out commit a5cb7d6, the release 1.1 commit, with an empty
+build folder and the locked limits beside it, and ran ``make signoff`` with
+``--release`` on both levels (45 min 49 s, against 41 min 6 s for run 17,
+which started from built layouts). Nothing was open, and both levels passed
+the release bars::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  faults       14 of 14 items passed, 140 s
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker: 31 passed; not applicable: frozen, antenna, levels
+    PASS  rebuilt      3 of 3 items passed
+    PASS  faults       16 of 16 items passed, 345 s
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker_x4: 31 passed; not applicable: frozen, antenna, levels
+
+Every figure of the report equals run 17's, the recorded ones to the digits
+of runs/signoff.csv, and every own check of both levels passed. The layouts,
+netlists and parasitics that ``make handoff`` wrote have the checksums of
+run 17, and the placement pictures are unchanged.
+
+8 Not checked
 =============
 
 The steered placement of the cost lanes was not tried, because their paths
@@ -269,3 +295,13 @@ effect with that of the changed placement. The drc check draws a sample of
 the die's windows, as before. The first pass's placed count (68,734) was of
 another layout and counted in another way, so the two columns of that row
 are only roughly comparable.
+
+With fault R3 planted the derivative's resets run failed too, expecting the
+restart table of setting 65 and seeing that of setting 63. The resets script
+places its core resets from the model's block timing, so 350 more cycles a
+block move which commit a reset cuts. This was not followed on a waveform, and
+the run passes on the clean design. Fault D2 needs the block's build beside
+the derivative's, which ``make signoff`` gives by building the block first; a
+sign-off of the derivative alone fails that fault with a missing file. The
+rebuilt check ignores comments in a Liberty file, so the generated-file
+notice of the models is held by the read-back of ``make handoff`` alone.

@@ -29,6 +29,7 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
 15    -        Routed, power and IR   -         -         -         7 tracks   0      -
 16    10326aa  Routed, whole sign-off +31.5     0         +10.0     7 tracks   0      9,824
 17    e54178d  Routed, signed off     +31.5     0         +10.0     7 tracks   0      9,824
+18    a5cb7d6  Routed, released       +31.5     0         +10.0     7 tracks   0      9,824
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -53,9 +54,10 @@ slack is that of the global route, since the detailed route stopped with the
 DRC count shown; their area is the synthesized one. Runs 13 and 14 built and
 judged both levels, and the block's figures in them equal those of run 8.
 
-Runs 15 to 17 are of the derivative's closure and share one record. Run 15
+Runs 15 to 18 are of the derivative's closure and share one record. Run 15
 routed the derivative without the added M6 straps in a scratch folder before
 commit 10326aa and ran only the power and IR checks, so it has no slack or
 area of the sign-off; its layout is the one that runs 16 and 17 signed, byte
-for byte. Run 17 built and judged both levels, and the block's figures in it
-equal those of run 8.
+for byte. Runs 17 and 18 built and judged both levels, and the block's
+figures in them equal those of run 8. Run 18 is the clean rebuild of release
+1.1 with the release bars.

@@ -40,9 +40,10 @@ command gave **SIGNOFF PASS** and every own check passed, so the block is
 derivative was added, runs 13 and 14 (clean `make signoff` of both levels,
 commits 42f2958 and a9e74f3) gave the block every figure of run 8 again, and
 run 14 passed its record check with the locked limits beside it
-(runs/r07_derivative_first_pass.rst). Run 17 of release 1.1 gave them once
-more, with 14 of 14 faults and the block's committed views equal to the
-rebuilt ones (runs/r08_derivative_closure.rst).
+(runs/r07_derivative_first_pass.rst). Runs 17 and 18 of release 1.1 gave them
+once more, with 14 of 14 faults, the block's committed views equal to the
+rebuilt ones and, in run 18, the release bars passed
+(runs/r08_derivative_closure.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -116,7 +117,8 @@ of commit e54178d that built and judged both levels, unless a row names
 another run. The sign-off command gave **SIGNOFF PASS** with the die-area
 goal of the frozen outline, 16 of 16 planted faults caught and the committed
 views equal to the rebuilt ones, and every own check passed, so the
-derivative is **signed off**.
+derivative is **signed off**. Run 18, the clean rebuild of release 1.1 with
+`--release`, repeated every figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -150,26 +152,35 @@ Three mutants survive in its draw, each argued in runs/ to change no output.
 
 Version 1.1 releases both levels: the block as signed off in release 1.0,
 with its hand-off views now committed, and the derivative cd_tracker_x4,
-signed off in run 17. Version 1.1 is the commit that adds this section. Its
-RTL, constraints, flow scripts, views and sign-off configuration equal those
-of commit e54178d, on which run 17 signed off both levels:
+signed off in run 17. Version 1.1 is commit a5cb7d6, whose RTL,
+constraints, flow scripts, views and sign-off configuration equal those of
+commit e54178d, on which run 17 signed off both levels. The later commits add
+only run records and documents. Nothing stands in signoff/pending.
 
+Run 18 is one `make signoff SIGNOFF_FLAGS=--release` of commit a5cb7d6 on a
+clean checkout with an empty build folder and the locked limits beside it. In
+45 minutes 49 seconds on 15 cores it rebuilt both levels to GDS, wrote their
+views and ran the release bars with nothing open, and every own check
+passed:
+
+    PASS  rebuilt      3 of 3 items passed
     PASS  faults       14 of 14 items passed
-    SIGNOFF PASS cd_tracker: 30 passed; not applicable: frozen, antenna, levels, record
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker: 31 passed; not applicable: frozen, antenna, levels
+    PASS  rebuilt      3 of 3 items passed
     PASS  faults       16 of 16 items passed
-    SIGNOFF PASS cd_tracker_x4: 30 passed; not applicable: frozen, antenna, levels, record
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker_x4: 31 passed; not applicable: frozen, antenna, levels
 
-Nothing stands in signoff/pending. A clean `make signoff
-SIGNOFF_FLAGS=--release` of this commit, with an empty build folder and the
-locked limits beside the checkout, runs the release bars at both levels and
-rebuilds every figure above.
+Its figures equal those of run 17, which the tables above give, to the last
+digit of runs/signoff.csv.
 
 The views for the top level are written by `make handoff LEVEL=cd_tracker`
 and `make handoff LEVEL=cd_tracker_x4` into `build/LEVEL/handoff`, and the
 abstract and the timing models of both levels are committed under `views/`
 (views/README.rst). The layout, netlist and parasitics are not committed. A
 rebuild from the release commit gives them with the checksums below, which
-run 17 gave.
+runs 17 and 18 both gave.
 
 | View | cd_tracker | cd_tracker_x4 | Committed |
 |---|---|---|---|
