@@ -176,6 +176,7 @@ ci-level:
 	$(MAKE) placed-checks
 	$(MAKE) early
 	$(MAKE) layout-check
+	$(MAKE) spare-reach
 	$(MAKE) layout-vt-share
 	$(MAKE) scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) equivalence
@@ -206,6 +207,7 @@ signoff-level: synth
 # The project's own checks on the final layout
 signoff-own-checks:
 	$(MAKE) layout-check
+	$(MAKE) spare-reach SPARE_REACH_DEF=$(BUILD)/layout/final.def
 	$(MAKE) layout-vt-share LAYOUT_VT_NETLIST=$(BUILD)/layout/final.v
 	$(MAKE) layout-clocks
 	$(PYTHON) scripts/clock_targets.py $(BUILD)/layout/reports/clock_report.txt

@@ -81,6 +81,13 @@ foreach {iterm net} $macro_clocks {
   $iterm connect $net
 }
 
+# Spare flops now have their leaves and are kept from the repairs
+foreach inst [$block getInsts] {
+  if {[string match spare_*_sdff_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Behind a leaf, the gate's own delay adds to the macros' hold time of
 # 50 ps, which took about five hold buffers at each of their 650 inputs.
 # The macro gates move up to the net of a fixed tree level below the port,

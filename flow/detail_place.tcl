@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 read_libraries
-open_stage 7_global
+open_stage 7_spares
 read_timing_setup
 
 source flow/scan_stitch.tcl
@@ -29,6 +29,13 @@ repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 check_placement
+
+# Spare islands keep their legal places through every later step
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # ============================================================================
 # Supplies

@@ -55,6 +55,7 @@ $(eval $(call layout_stamp,taps,flow/taps.tcl))
 $(eval $(call layout_stamp,power,flow/power.tcl))
 $(eval $(call layout_stamp,scan_swap,flow/scan_swap.tcl))
 $(eval $(call layout_stamp,global_place,flow/global_place.tcl))
+$(eval $(call layout_stamp,spares,flow/spares.tcl))
 $(eval $(call layout_stamp,detail_place,flow/detail_place.tcl flow/scan_stitch.tcl))
 $(eval $(call layout_stamp,corners,flow/corners.tcl))
 $(eval $(call layout_stamp,cts,flow/cts.tcl))
@@ -96,10 +97,13 @@ $(LAYOUT_DIR)/6_scan.odb: $(call stamp,scan_swap settings) $(LAYOUT_DIR)/5_power
 $(LAYOUT_DIR)/7_global.odb: $(call stamp,global_place settings constraints) $(LAYOUT_DIR)/6_scan.odb
 	$(call layout_stage,global_place)
 
+$(LAYOUT_DIR)/7_spares.odb: $(call stamp,spares settings) $(LAYOUT_DIR)/7_global.odb
+	$(call layout_stage,spares)
+
 LAYOUT_PLACED := $(addprefix $(LAYOUT_DIR)/,placed.odb placed.def placed.v scan_chains.txt \
                    reports/placed_timing.rpt)
 
-$(LAYOUT_PLACED) &: $(call stamp,detail_place settings constraints) $(LAYOUT_DIR)/7_global.odb
+$(LAYOUT_PLACED) &: $(call stamp,detail_place settings constraints) $(LAYOUT_DIR)/7_spares.odb
 	$(call layout_stage,detail_place)
 
 $(LAYOUT_DIR)/8_cts.odb: $(call stamp,cts corners settings constraints) $(LAYOUT_DIR)/placed.odb
@@ -168,9 +172,20 @@ LAYOUT_CHECK_ARGS = --def $(LAYOUT_DIR)/placed.def --netlist $(SYNTH_NETLIST) \
                     --chains $(LAYOUT_DIR)/scan_chains.txt --settings flow/settings.tcl \
                     --south flow/south_pins.txt --west flow/west_pins.txt
 
-.PHONY: layout-check layout-vt-share
+.PHONY: layout-check layout-vt-share spare-reach
 layout-check: $(LAYOUT_PLACED)
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_CHECK_ARGS)
+
+# Every kind of the island mix within the reach of every logic cell. The
+# kinds and the bound are read from the settings.
+SPARE_REACH_DEF ?= $(LAYOUT_DIR)/placed.def
+SPARE_KINDS     = $(shell $(LAYOUT_ENV) tclsh <<< 'source flow/settings.tcl; foreach {kind master count} $$spare_island_cells {puts $$kind}' 2>/dev/null)
+SPARE_REACH_UM  = $(shell $(LAYOUT_ENV) tclsh <<< 'source flow/settings.tcl; puts $$spare_reach_um' 2>/dev/null)
+SPARE_LEFS      := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+
+spare-reach: $(SPARE_REACH_DEF)
+	$(PYTHON) scripts/spare_reach.py --def $(SPARE_REACH_DEF) --lef $(SPARE_LEFS) \
+	  --kinds $(SPARE_KINDS) --max-reach-um $(SPARE_REACH_UM)
 
 LAYOUT_VT_NETLIST ?= $(LAYOUT_DIR)/placed.v
 
@@ -182,7 +197,7 @@ layout-vt-share: $(LAYOUT_VT_NETLIST)
 # ============================================================================
 
 .PHONY: layout layout-floorplan layout-pins layout-macros layout-taps layout-power \
-        layout-scan layout-global layout-cts layout-route layout-eco layout-final layout-gds \
+        layout-scan layout-global layout-spares layout-cts layout-route layout-eco layout-final layout-gds \
         layout-picture layout-clocks layout-routed layout-clean
 layout:           $(LAYOUT_PLACED)
 layout-floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -192,6 +207,7 @@ layout-taps:      $(LAYOUT_DIR)/4_taps.odb
 layout-power:     $(LAYOUT_DIR)/5_power.odb
 layout-scan:      $(LAYOUT_DIR)/6_scan.odb
 layout-global:    $(LAYOUT_DIR)/7_global.odb
+layout-spares:    $(LAYOUT_DIR)/7_spares.odb
 layout-cts:       $(LAYOUT_DIR)/8_cts.odb
 layout-route:     $(LAYOUT_DIR)/10_route.odb
 layout-eco:       $(LAYOUT_DIR)/11_eco.odb

@@ -44,9 +44,11 @@ proc clock_port {iterm} {
   error "clock of [[$iterm getInst] getName] is deeper than 64 cells"
 }
 
+# Spare flops stay out of the chains, so that a change that takes one
+# leaves every chain as it was
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     set box [$inst getBBox]
     lappend flops [list $inst [clock_port [$inst findITerm CLK]] \
                      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -133,6 +133,42 @@ set scan_flop_map {
 }
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# One island: scan flops of the design's own kind, the hold repair's
+# buffer, inverters, the common gates and a tie cell of each value. The
+# library has no multiplexer, so AO22 with an inverter stands in for one.
+#                      kind   master                count
+set spare_island_cells {
+                       sdff   SDFHx1_ASAP7_75t_L    2
+                       inv    INVx1_ASAP7_75t_R     2
+                       buf    BUFx2_ASAP7_75t_R     3
+                       nand2  NAND2x1_ASAP7_75t_R   1
+                       nor2   NOR2x1_ASAP7_75t_R    1
+                       and2   AND2x2_ASAP7_75t_R    1
+                       or2    OR2x2_ASAP7_75t_R     1
+                       aoi21  AOI21x1_ASAP7_75t_R   1
+                       oai21  OAI21x1_ASAP7_75t_R   1
+                       ao22   AO22x1_ASAP7_75t_R    1
+                       xor2   XOR2x2_ASAP7_75t_R    1
+                       xnor2  XNOR2x2_ASAP7_75t_R   1
+                       tiehi  TIEHIx1_ASAP7_75t_L   1
+                       tielo  TIELOx1_ASAP7_75t_L   1
+}
+
+# Islands sit on a grid over the core, one in each bin that holds enough
+# logic, and one more at the centre of each control unit. The band under
+# the banks carries the permutation network's wires and gets none. Every
+# logic cell must find each kind within the reach.
+set spare_grid_pitch    20.0
+set spare_bin_min_cells 60
+set spare_bank_clearance 8.0
+set spare_focus_units   {stage_sequencer loop_filter ring_node tap_ingest coefficient_port}
+set spare_ring_units    {ring_node}
+set spare_reach_um      30.0
+
+# ============================================================================
 # Port buffers and clock tree
 # ============================================================================
 

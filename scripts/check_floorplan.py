@@ -9,7 +9,7 @@ import os
 import re
 import subprocess
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 
 class CheckError(Exception):
@@ -31,7 +31,7 @@ SETTING_NAMES = [
 # The settings are Tcl, so a Tcl interpreter reads them.
 def read_settings(path):
     environment = dict(os.environ)
-    for name in ("LAYOUT_DIR", "SYNTH_NETLIST", "SDC_FUNC", "LAYOUT_THREADS"):
+    for name in ("LAYOUT_DIR", "SYNTH_NETLIST", "SDC_FUNC", "SDC_SHIFT", "LAYOUT_THREADS"):
         environment.setdefault(name, "unused")
     if "FLOW_HOME" not in environment:
         raise CheckError("FLOW_HOME is not set")
@@ -473,8 +473,10 @@ def check_chains(design, settings, masters, chain_path, report):
     for match in re.finditer(r"^\s*- (\S+) \+ NET \S+ \+ DIRECTION (\w+)", text, re.M):
         pin_is_input[match.group(1)] = match.group(2) == "INPUT"
 
-    def clock_port(instance):
+    # Clock port and the first clock gate above a clock pin
+    def clock_source(instance):
         net = pin_net.get((instance, "CLK"))
+        gate = None
         for _ in range(64):
             if net is None:
                 raise CheckError("%s has an open clock pin" % instance)
@@ -482,9 +484,10 @@ def check_chains(design, settings, masters, chain_path, report):
             if source is None:
                 raise CheckError("clock net %s has no driver" % net)
             if source[0] == "PIN":
-                return source[1]
+                return source[1], gate
             pins = masters[components[source[0]]["master"]]["pins"]
             if "GCLK" in pins and "CLK" in pins:
+                gate = gate or source[0]
                 net = pin_net.get((source[0], "CLK"))
             elif re.match(r"(BUF|INV|CKINV|HB)", components[source[0]]["master"]):
                 net = pin_net.get((source[0], "A"))
@@ -533,15 +536,23 @@ def check_chains(design, settings, masters, chain_path, report):
     if not lengths or max(lengths) > 1.05 * min(lengths):
         faults.append("lengths %s" % sorted(set(lengths)))
 
-    flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
+    # Every scan flop but the spares sits in exactly one chain
+    scan_flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    flops = scan_flops - spare_flops
     plain = [name for name, item in components.items()
              if re.match(r"(DFF|DHL|SDFL)", item["master"]) or
              (item["master"].startswith("DLL") and item["master"] != settings["lockup_master"])]
     if plain:
         faults.append("%d flops or latches without scan, such as %s" % (len(plain), plain[0]))
     listed = [element[3] for index in chains for element in chains[index] if element[1] == "flop"]
-    if len(listed) != len(set(listed)) or set(listed) != flops:
-        faults.append("chains hold %d flop entries for %d scan flops" % (len(listed), len(flops)))
+    repeated = sorted(name for name, number in Counter(listed).items() if number > 1)
+    for label, names in (("flops in more than one chain position", repeated),
+                         ("scan flops in no chain", sorted(flops - set(listed))),
+                         ("spare flops in a chain", sorted(spare_flops & set(listed))),
+                         ("chain entries that name no scan flop", sorted(set(listed) - scan_flops))):
+        if names:
+            faults.append("%d %s, such as %s" % (len(names), label, names[0]))
 
     crossings = 0
     for index in sorted(chains):
@@ -562,7 +573,7 @@ def check_chains(design, settings, masters, chain_path, report):
                 faults.append("chain %d breaks before %s" % (index, instance))
                 break
             if kind == "flop":
-                clock = clock_port(instance)
+                clock, _ = clock_source(instance)
                 changed = previous_clock is not None and clock != previous_clock
                 if changed and not latched:
                     faults.append("chain %d passes from %s to %s at %s without a lockup latch"
@@ -590,6 +601,72 @@ def check_chains(design, settings, masters, chain_path, report):
                 "; ".join(faults[:6]) if faults else
                 "%d chains of %d to %d flops from scan_in to scan_out, %d lockup latches"
                 % (len(chains), min(lengths), max(lengths), crossings))
+
+    domains = {element[2] for index in chains for element in chains[index] if element[1] == "flop"}
+    check_spares(design, masters, pin_net, driver, clock_source, domains, report)
+
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+SPARE_PREFIX = "spare_"
+TIE_MASTER = re.compile(r"TIE(LO|HI)")
+
+
+def check_spares(design, masters, pin_net, driver, clock_source, domains, report):
+    components = design["components"]
+    spares = sorted(name for name in components if name.startswith(SPARE_PREFIX))
+    faults = []
+
+    def tied(instance, pin):
+        net = pin_net.get((instance, pin))
+        if net is None:
+            return "%s %s is open or on a supply" % (instance, pin)
+        source = driver(net)
+        if source is None or source[0] == "PIN" or \
+                not TIE_MASTER.match(components[source[0]]["master"]):
+            return "%s %s is on %s, which no tie cell drives" % (instance, pin, net)
+        return None
+
+    # Flops: data, scan input and scan enable tied, clock from an ungated
+    # leaf of a scan clock
+    flops = [name for name in spares if components[name]["master"].startswith("SDFH")]
+    clocked = Counter()
+    for name in flops:
+        faults += [fault for fault in (tied(name, pin) for pin in ("D", "SI", "SE")) if fault]
+        try:
+            port, gate = clock_source(name)
+        except CheckError as error:
+            faults.append(str(error))
+            continue
+        if port not in domains:
+            faults.append("%s is clocked from %s, which clocks no chain" % (name, port))
+        elif gate is not None:
+            faults.append("%s is clocked behind the clock gate %s" % (name, gate))
+        else:
+            clocked[port] += 1
+
+    # Gates: every signal input tied
+    gates = [name for name in spares if name not in flops
+             and not TIE_MASTER.match(components[name]["master"])]
+    for name in gates:
+        pins = masters[components[name]["master"]]["pins"]
+        faults += [fault for fault in (tied(name, pin) for pin, (direction, use) in sorted(pins.items())
+                                       if direction == "INPUT" and use == "SIGNAL") if fault]
+
+    islands = {name.rsplit("_", 2)[0] for name in spares}
+    leaves = " and ".join("%s (%d)" % item for item in sorted(clocked.items()))
+    if faults:
+        detail = "; ".join(faults[:6] + (["%d faults in all" % len(faults)] if len(faults) > 6 else []))
+    elif not spares:
+        detail = "no spare cells"
+    else:
+        detail = ("%d cells in %d islands, %d flops outside the chains with tied data on ungated "
+                  "%s leaves, %d gates with tied inputs, %d tie cells"
+                  % (len(spares), len(islands), len(flops), leaves or "no", len(gates),
+                     len(spares) - len(flops) - len(gates)))
+    report.item(not faults, "spare cells", detail)
 
 
 def main():

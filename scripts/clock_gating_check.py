@@ -409,6 +409,8 @@ class Design:
             for pin, expression in connections.items():
                 if pin not in cell.inputs and pin not in cell.outputs:
                     raise CheckError("%s: %s has no signal pin %s" % (name, master, pin))
+                if not expression.strip():
+                    continue
                 nets = netlist.bits(expression, name)
                 if len(nets) != 1 and cell.kind != "memory":
                     raise CheckError("%s: pin %s is connected to %d bits" % (name, pin, len(nets)))
@@ -558,6 +560,7 @@ def trace_clock(design, net, memo):
 
 SYNTHESIS_SUFFIX = re.compile(r"\$[\w$]*$")
 BIT_INDEX = re.compile(r"(\[\d+\])+$")
+SPARE_PREFIX = "spare_"
 
 
 def register_group(name):
@@ -930,6 +933,8 @@ PLURALS = {"flop": "flops", "latch": "latches", "memory": "memories", "gate": "g
 
 def summary_name(group):
     """A group name with its generate indices replaced by a star."""
+    if group.startswith(SPARE_PREFIX):
+        return SPARE_PREFIX + "*_" + group.rsplit("_", 2)[1] + "_*"
     scope, _, register = group.rpartition(".")
     return (re.sub(r"\[\d+\]", "[*]", scope) + "." if scope else "") + register
 
@@ -969,6 +974,21 @@ def check(args):
             failures.append("clock gate %s drives no clock pin" % design.names[index])
     for index in sorted({clocks[index].gate for index in flops if clocks[index].open_gate}):
         failures.append("clock gate %s is held open by a constant" % design.names[index])
+
+    # Spare flops load their tied data every cycle on an ungated leaf, so
+    # they need no exception entry. A spare clock gate would drive nothing.
+    spares = [index for index in flops if design.names[index].startswith(SPARE_PREFIX)]
+    for index in spares:
+        if clocks[index].gate is not None:
+            failures.append("spare flop %s is clocked behind the clock gate %s" % (
+                design.names[index], design.names[clocks[index].gate]))
+        loose = [pin for pin in design.cells[index].data_pins
+                 if design.value(design.net(index, pin)) is None]
+        if loose:
+            failures.append("spare flop %s has %s not tied" % (design.names[index], " ".join(loose)))
+    for index in gates:
+        if design.names[index].startswith(SPARE_PREFIX):
+            failures.append("%s is a spare clock gate, which no spare island may hold" % design.names[index])
 
     # Register groups
     groups = defaultdict(list)
@@ -1039,6 +1059,12 @@ def check(args):
                         ("hold", "holding"), ("undecided", "undecided")):
         if kinds[kind]:
             lines.append("  %-30s %6d" % ("  " + label, kinds[kind]))
+    functional = len(flops) - len(spares)
+    functional_gated = len(gated - set(spares))
+    lines.append("  %-30s %6d  %5.1f%%" % ("spare flops", len(spares), 100.0 * len(spares) / len(flops)))
+    lines.append("  %-30s %6d" % ("flops without spares", functional))
+    lines.append("  %-30s %6d  %5.1f%%" % ("gated flops without spares", functional_gated,
+                                           100.0 * functional_gated / functional if functional else 0.0))
     latch_roots = Counter(clocks[index].root for index in latches)
     behind = sum(1 for index in latches if clocks[index].gate is not None)
     lines.append("  %-30s %6d  %s" % ("latches", len(latches), ", ".join(

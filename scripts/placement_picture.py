@@ -34,14 +34,15 @@ UNITS = [
     ("coefficient port",         0xe052b0, r"u_coefficient_port\."),
     ("coefficients and chirps",  0x2c9a41, r"u_coefficient_generator\.|u_chirp_accumulator\."),
     ("permutation network",      0x17b5cc, r"u_permutation_network\."),
+    ("ring node and crossings",  0x0f7a6c, r"u_ring_node\.|u_config_sync\.|u_status_sync\.|u_\w+_reset\."),
     ("butterflies",              0xd7301f, r"g_butterfly\[\d+\]\."),
     ("bank registers",           0x2f62c8, r"g_bank\[\d+\]\."),
     ("cost lanes",               0xf08a1a, r"g_cost\[\d+\]\."),
     ("stage sequencer",          0x8c5a33, r"u_stage_sequencer\."),
     ("loop filter",              0xc4b000, r"u_loop_filter\."),
-    ("ring node and crossings",  0x0f7a6c, r"u_ring_node\.|u_config_sync\.|u_status_sync\.|u_\w+_reset\."),
     ("clock tree, buffers, top",  0xb4b4b4, r"clkbuf_|clk_(core|ring)_delay_|hold\d|rebuffer\d|load_slew\d|input\d|output\d"
                                            r"|scan_lockup_|scan_en_buffer|_\d+_$"),
+    ("spare cells",              0x000000, r"spare_"),
 ]
 
 PHYSICAL_MASTERS = re.compile(r"(TAPCELL|FILLER|DECAP)")
@@ -325,7 +326,7 @@ def draw(design, sizes, classes, width, font_size):
         start = index
 
     # Legend below the south labels, in columns as wide as their labels
-    rows = 4
+    rows = 5
     row_height = 20 * pixel
     swatch = 11 * pixel
     entries = [(label, label) for label, _, _ in UNITS] + [("macro", "SRAM macro")]
