@@ -64,6 +64,7 @@ foreach clock [all_clocks] {
   set low [dict create]
   set high [dict create]
   set children [dict create]
+  set sinks [dict create]
   set roots {}
   foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -77,6 +78,9 @@ foreach clock [all_clocks] {
     while {$parent ne "NULL"} {
       set key [$parent getName]
       dict lappend children $key [$child getName]
+      if {!$macro} {
+        dict lappend sinks $key $pin
+      }
       if {$macro} {
         dict set high $key 1e9
       } elseif {![dict exists $low $key]} {
@@ -97,8 +101,12 @@ foreach clock [all_clocks] {
   set latest [tcl::mathfunc::max {*}$latencies]
   set earliest [tcl::mathfunc::min {*}$latencies]
 
-  # From the root down, the first cell whose registers are early and would
-  # stay ahead of the latest one once delayed
+  # From the root down, the first cell whose registers are early gets a
+  # buffer in front of it. What the buffer adds depends on the load it
+  # drives, twice the nominal delay in front of a quarter of the tree, so
+  # the branch is timed again once it stands. A branch that would then end
+  # after the latest register gets its buffer back out, and its children
+  # are tried instead.
   set delayed {}
   set queue [lsort -unique $roots]
   while {[llength $queue] > 0} {
@@ -108,28 +116,41 @@ foreach clock [all_clocks] {
       continue
     }
     if {$key ni $roots && [dict get $high $key] + $clock_delay_ps < $latest} {
-      lappend delayed $key
-      continue
+      set input [clock_input [$block findInst $key]]
+      set old_net [$input getNet]
+      set pattern [string map {[ \\[ ] \\]} $key]/[[$input getMTerm] getName]
+      set load [get_pins $pattern]
+      if {[llength $load] != 1} {
+        error "no single pin matches $pattern"
+      }
+      set number [expr {[llength $delayed] + 1}]
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $load \
+        -buffer_name ${name}_delay_$number -net_name ${name}_delay_net_$number
+      [$input getNet] setSigType CLOCK
+      set delayed_high 0.0
+      foreach pin [dict get $sinks $key] {
+        set delayed_high [expr {max($delayed_high, [rise_latency $pin $name func_ss])}]
+      }
+      if {$delayed_high <= $latest} {
+        lappend delayed $key
+        puts [format "%s: delayed the branch of %s (%.1f to %.1f ps, now ends at %.1f ps)" $name $key \
+                [dict get $low $key] [dict get $high $key] $delayed_high]
+        continue
+      }
+      set buffer_net [$input getNet]
+      set buffer [[$buffer_net getFirstOutput] getInst]
+      $input disconnect
+      $input connect $old_net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      puts [format "%s: the branch of %s would end at %.1f ps, after %.1f ps, and is left as it was" $name $key \
+              $delayed_high $latest]
     }
     if {[dict exists $children $key]} {
       lappend queue {*}[lsort -unique [dict get $children $key]]
     }
   }
 
-  foreach key $delayed {
-    set input [clock_input [$block findInst $key]]
-    set pattern [string map {[ \\[ ] \\]} $key]/[[$input getMTerm] getName]
-    set load [get_pins $pattern]
-    if {[llength $load] != 1} {
-      error "no single pin matches $pattern"
-    }
-    set number [expr {[lsearch -exact $delayed $key] + 1}]
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $load \
-      -buffer_name ${name}_delay_$number -net_name ${name}_delay_net_$number
-    [$input getNet] setSigType CLOCK
-    puts [format "%s: delayed the branch of %s (%.1f to %.1f ps)" $name $key \
-            [dict get $low $key] [dict get $high $key]]
-  }
   puts [format "%s: registers %.1f to %.1f ps at SS, %d branches delayed by a %s" \
           $name $earliest $latest [llength $delayed] $clock_delay_buffer]
 }

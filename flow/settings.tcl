@@ -191,7 +191,7 @@ set macro_clock_depth  3
 # of the specification.
 set clock_skew_aim     36
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-set clock_delay_ps     14
+set clock_delay_ps     26
 
 # ============================================================================
 # Timing repair
