@@ -114,6 +114,17 @@ modes  = ["func"]
 reason = "snapshot and status words, held from the request until the acknowledge and loaded on the synchronized request"
 
 # ----------------------------------------------------------------------------
+# Pins and outline of release 1.1
+# ----------------------------------------------------------------------------
+
+# The start holds the die, rows, tracks and pins of release 1.1's routed
+# DEF, written by scripts/outline_def.py
+[frozen]
+start  = "signoff/release_1.1/cd_tracker_x4.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "a top placed against release 1.1 takes this level without a change of pins or outline"
+
+# ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
 
