@@ -247,6 +247,6 @@ fails = "rtl:registers"
 name  = "block_build_folder"
 patch = "tests/faults/block_build_folder.patch"
 fails = "rtl:registers"
-# The copy of the build holds only the large files that the configuration
-# reads without the patch, so the block's are named here
-needs = ["build/cd_tracker/layout/final.def", "build/cd_tracker/synth/cd_tracker.v"]
+# The block's database is built in the copy, so that a sign-off of the
+# derivative alone can plant this fault
+build = "make layout-final LEVEL=cd_tracker"
