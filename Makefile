@@ -95,6 +95,7 @@ export SYNTH_NETLIST SDC_FUNC SDC_SHIFT
 include tools/tools.mk
 include tools/sim.mk
 -include flow/layout.mk
+include flow/metal_eco.mk
 
 .PHONY: all synth bench early equivalence model-checks ci ci-level signoff signoff-level signoff-own-checks clean
 
