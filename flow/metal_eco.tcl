@@ -74,6 +74,18 @@ proc find_pin {block instance pin where} {
   return $iterm
 }
 
+# Spare cells and their tie nets are kept from the repairs, which would
+# also refuse this edit, so the mark is lifted around it
+proc rewire {iterm net action} {
+  set inst [$iterm getInst]
+  set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm $action {*}[expr {$action eq "connect" ? [list $net] : {}}]
+  $inst setDoNotTouch [lindex $kept 0]
+  $net setDoNotTouch [lindex $kept 1]
+}
+
 set changed_nets {}
 set applied {}
 set handle [open $change_file]
@@ -109,7 +121,7 @@ foreach line [split [read $handle] "\n"] {
         error "$where: [join $arguments /] is not connected"
       }
       signal_net $net $where
-      $iterm disconnect
+      rewire $iterm $net disconnect
     }
     connect {
       if {[llength $arguments] != 3} {
@@ -125,7 +137,7 @@ foreach line [split [read $handle] "\n"] {
         error "$where: no net $name"
       }
       signal_net $net $where
-      $iterm connect $net
+      rewire $iterm $net connect
     }
     default {
       error "$where: '$command' is not a metal-only change"
