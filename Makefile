@@ -96,6 +96,7 @@ include tools/tools.mk
 include tools/sim.mk
 -include flow/layout.mk
 include flow/metal_eco.mk
+include tests/drill/drill.mk
 
 .PHONY: all synth bench early equivalence model-checks ci ci-level signoff signoff-level signoff-own-checks clean
 
