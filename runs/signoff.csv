@@ -13,6 +13,20 @@ cd_tracker,setup_slack_ns,0.033702
 cd_tracker,synth_cells,42464
 cd_tracker,timed_endpoints,30944
 cd_tracker,wire_length_um,312227
+cd_tracker_drill,bench_block_cycles,9907
+cd_tracker_drill,cell_area_um2,7416.57
+cd_tracker_drill,core_area_um2,18522.4
+cd_tracker_drill,die_area_um2,19131.9
+cd_tracker_drill,excepted_endpoints,572
+cd_tracker_drill,exceptions,9
+cd_tracker_drill,hold_slack_ns,0.010349
+cd_tracker_drill,max_delays_ns,10.8888
+cd_tracker_drill,period_ns,0.8888
+cd_tracker_drill,power_mw,40.7627
+cd_tracker_drill,setup_slack_ns,0.045826
+cd_tracker_drill,synth_cells,42519
+cd_tracker_drill,timed_endpoints,30946
+cd_tracker_drill,wire_length_um,313172
 cd_tracker_x4,bench_block_cycles,5303
 cd_tracker_x4,cell_area_um2,9823.97
 cd_tracker_x4,core_area_um2,23357.6
