@@ -358,7 +358,11 @@ D2    Serious   Both levels would have read build/synth     Each level builds un
                                                                                                         derivative's configuration at the
                                                                                                         block's build, which fails the
                                                                                                         rtl check (netlist of two
-                                                                                                        butterflies, RTL of four).
+                                                                                                        butterflies, RTL of four). The
+                                                                                                        fault's build makes the block's
+                                                                                                        database in the copy, so a
+                                                                                                        sign-off of the derivative alone
+                                                                                                        plants it too.
 
 D3    Serious   The block's grid already dropped 1.56% on   The grid was sized again from the           Two routed runs of the derivative
                 VSS at 40 mW, and the derivative doubles    derivative's power. The block's grid        with the sign-off's IR check:
@@ -373,4 +377,70 @@ D3    Serious   The block's grid already dropped 1.56% on   The grid was sized a
                                                                                                         grid that the finding doubts
                                                                                                         passes.
 
+====  ========  ==========================================  ==========================================  ==================================
+
+7 Review of the ECO base
+========================
+
+The plan for spare cells, a metal-only ECO stage and a drill change was
+reviewed once against the requirements, the released flow and the sign-off
+command's notes on ECOs, for failures in ordinary operation, at mode changes
+and against the budgets. Its five findings are fixed. None of them is a fault
+of the RTL or the model, so they are covered by checks and runs rather than by
+planted faults. Each own check that changed was seen to fail on the bad inputs
+that its row names.
+
+
+====  ========  ==========================================  ==========================================  ==================================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==================================
+E1    Serious   Spare scan flops outside the chains would   Spare flops stay out of the chains          The check passes on both levels,
+                fail the floorplan and scan check, which    (cd_tracker design specification, section   with 92 and 128 spare flops and
+                took every scan flop for a chain element,   15.1). The scan stitch leaves out flops     chains of 615 to 616 and 757 to
+                and the scan stitch traced the clock of     named spare_ before it traces clocks. The   758 flops (runs 19 and 20). It
+                every scan flop it found.                   floorplan and scan check holds them to      fails on the block's chain list
+                                                            tied data, an ungated leaf and no chain,    without one functional flop, on a
+                                                            and every other scan flop must still sit    functional flop whose name holds
+                                                            in exactly one chain.                       spare but does not begin with
+                                                                                                        spare_, and on a spare flop in a
+                                                                                                        chain.
+
+E2    Serious   The clock gating check would class a spare  The island mix holds no clock gate. Spare   The clock gating figures of both
+                flop with tied data as loading every        flops sit on ungated leaves and need no     levels: 6,939 of 7,473 flops
+                cycle, an exception entry for it would      entry, and the check reports the gated      (92.9%) gated with the spares and
+                fail as stale, and a spare clock gate that  share with and without the spares.          94.0% without in the block, 8,516
+                drives no clock pin would fail the check.                                               of 9,217 (92.4%) and 93.7% in the
+                                                                                                        derivative (runs 19 and 20). The
+                                                                                                        check fails on a functional clock
+                                                                                                        gate that drives nothing, on a
+                                                                                                        spare clock gate and on an entry
+                                                                                                        for a spare.
+
+E3    Serious   A spare flop with a tied clock pin has no   Spare flops hang on their domain's root     The placed-design checks in CI at
+                clock, and the placed-design checks, the    net from placement on, so that clock tree   both levels, and the whole sign-
+                sign-off's constrained check (check_setup)  synthesis gives each an ungated leaf.       off of both (runs 19 and 20),
+                and the scan stitch all stop on an          Their data pins are tied, and they are      whose constrained and clocks
+                unclocked register.                         kept from the repairs only once the tree    checks pass with every spare flop
+                                                            stands.                                     clocked. The floorplan and scan
+                                                                                                        check finds each spare flop on an
+                                                                                                        ungated leaf.
+
+E4    Serious   A drill flop clocked from the nearest       The drill takes spare_ring_node_0_sdff_0,   The drill's sign-off (runs 21 and
+                clock net would most often take a gated     on the clk_ring leaf                        22): equiv 6 of 6, rtl 7 of 7 and
+                clock or a trunk, which breaks the skew     clknet_leaf_5_clk_ring since clock tree     clocks 16 of 16 pass against the
+                target and the equivalence of the clock.    synthesis, and its change list touches no   changed RTL, with the new
+                                                            clock net. An enable would go through the   register's clock proved equal.
+                                                            island's AO22 multiplexer.
+
+E5    Serious   The router moves neighbours and clock       The ECO stage holds every net outside the   The drill's nets_rerouted of 17,
+                trunks, so a metal change is not confined   change list as fixed wiring while the       equal to its change list's 17
+                to its nets. Routing alone had moved the    listed nets are routed, and fails unless    nets, with 0 of 662 clock nets
+                derivative's skew from its 36 ps aim to     the nets whose wiring differs from the      changed, and its skew and hold
+                39.8 ps, the block held +6.2 ps of hold at  base are exactly the listed ones. The       against the base: sink latencies
+                FF, and a metal change can add no delay     specification states the room in skew and   within 0.84 ps, clk_core skew
+                buffer.                                     hold from the drill (section 15.5). The     unchanged at 30.75 ps, and the
+                                                            39.8 ps came from a delay buffer that       hold of untouched paths within
+                                                            added twice the delay assumed, and the      1.18 ps (run 22).
+                                                            clock balance now times each delayed
+                                                            branch again (section 11.1).
 ====  ========  ==========================================  ==========================================  ==================================

@@ -432,7 +432,11 @@ builder balances gated and free branches only coarsely, so the repair round
 on the routed database delays the registers that are clocked more than
 36 ps ahead of the latest. Each gets one buffer in front of the highest
 branch above it that the delay leaves ahead of the latest register, and the
-round recovers the setup paths that leave such a branch.
+round recovers the setup paths that leave such a branch. The buffer adds
+about 26 ps at SS in front of a branch, and more in front of a large one, so
+each delayed branch is timed again with its buffer in place. A branch that
+would then end after the latest register keeps its old clock, and its
+children are tried instead.
 
 11.2 Modes and scan
 -------------------
@@ -671,3 +675,149 @@ it in the macros with their added power. The static drop is 1.93% on VDD and
 1.70% on VSS, both at the bank macros' supply pins, against 3% per rail. Over
 the butterflies it is at most 1.09% (VDD) and 0.81% (VSS). The run record of
 the derivative's closure gives both grids' drop by unit.
+
+15 Spare cells and metal-only changes
+=====================================
+
+Both levels carry islands of spare cells, so that a fix found after the base
+layers are made can be laid by a change of metal and vias alone. A change
+list joins spare pins to nets and cuts and rejoins nets, and the metal-only
+ECO stage routes the changed nets with every other net held where it lies.
+
+15.1 Island
+-----------
+
+Each island holds the cells below, 18 in all and 2.16 um2. They are the kinds
+that the netlists use for control and datapath logic, in the design's own
+flavours: the scan flop of the design's kind, the buffer that the hold repair
+uses, which also serves as a delay cell, and the common gates. The library
+has no multiplexer cell, so an AO22 with one of the inverters stands in for a
+2:1 multiplexer.
+
+====== =================== ===== ==========================================
+Kind   Cell                Count Use in a fix
+====== =================== ===== ==========================================
+sdff   SDFHx1_ASAP7_75t_L  2     A new register, QN used
+inv    INVx1_ASAP7_75t_R   2     Inversion, a multiplexer's select
+buf    BUFx2_ASAP7_75t_R   3     Drive, or about 13 ps at FF each for hold
+nand2  NAND2x1_ASAP7_75t_R 1     Gating and decode
+nor2   NOR2x1_ASAP7_75t_R  1     Gating and decode
+and2   AND2x2_ASAP7_75t_R  1     Gating and decode
+or2    OR2x2_ASAP7_75t_R   1     Gating and decode
+aoi21  AOI21x1_ASAP7_75t_R 1     Set and hold terms of a register
+oai21  OAI21x1_ASAP7_75t_R 1     Set and hold terms of a register
+ao22   AO22x1_ASAP7_75t_R  1     2:1 multiplexer with an inverter
+xor2   XOR2x2_ASAP7_75t_R  1     Compare, parity, polarity
+xnor2  XNOR2x2_ASAP7_75t_R 1     Compare, parity, polarity
+tiehi  TIEHIx1_ASAP7_75t_L 1     A constant 1 for a fix
+tielo  TIELOx1_ASAP7_75t_L 1     Ties the island's inputs
+====== =================== ===== ==========================================
+
+Every input of the island is tied low by the island's own TIELO cell, never
+by a supply wire, and every output is left open. The gates and the tie cells
+and their nets are kept from the repairs, which would otherwise remove or
+buffer them. The flops hang on the root net of their domain from placement
+on, so that the tree builder gives each an ungated leaf, and they are kept
+from the repairs only once their tree stands, since the tree builder does
+not take a kept flop. A flop whose clock pin was tied would have no clock,
+and the placed-design checks, the sign-off's constrained check and the scan
+stitch would all stop on it. A fix that needs an enable takes it through a
+spare multiplexer, never through a clock gate, and the mix holds none.
+
+Spare flops stay out of the scan chains. A change that takes one then leaves
+every chain with its length, order and test patterns, and the chains of both
+levels stay within 5% of each other. A used spare flop is therefore not
+observed by scan, and a fix that needs one in a chain must stitch it by
+metal.
+
+15.2 Placement
+--------------
+
+Islands are placed after global placement and made legal with the rest of
+the logic by detailed placement, after which they are held. The core is cut
+into bins of about 20 um, and each bin that holds at least 60 logic cells gets
+one island, at the logic cell nearest the centre of its cells, and takes the
+name of the unit that holds most of them. Each control unit where a fix is
+likeliest, the stage sequencer, the loop filter, the ring node with the
+register file, the tap ingest and the coefficient port, also gets an island
+at the centre of its cells. No island is placed in the band 8 um under the
+banks' halo, which carries the permutation network's wires between the banks
+and the butterflies. The islands of the ring node are clocked by clk_ring and
+all others by clk_core.
+
+The table below gives the islands by unit.
+
+========================= ===== ===============
+Unit                      Block cd_tracker_x4
+========================= ===== ===============
+Stage sequencer           3     3
+Loop filter               5     6
+Ring node (clk_ring)      2     2
+Tap ingest                3     2
+Coefficient port          1     1
+Coefficient generator     9     9
+Chirp accumulator         2     2
+Butterflies               9     17
+Cost lanes                5     11
+Bank registers            7     10
+Permutation network       0     1
+All                       46    64
+========================= ===== ===============
+
+15.3 Share and reach
+--------------------
+
+The spares take 1.44% of the standard-cell area of the block at placement
+(99.3 of 6,909.7 um2, taps and fill aside) and 1.48% of the derivative's
+(138.1 of 9,348.8 um2), which is within the usual 1 to 2% and enough for a few
+fixes of the size of section 15.5's drill in every unit. The reach is the
+largest distance, along x and y, from any placed logic cell to the nearest
+spare of each kind. It must stay within 30 um on the final layout of either
+level, so that a change wire stays short against the 888.8 ps period. The
+reach check prints the reach of every kind and fails above the bound. On
+the final layouts of runs 19 and 20 the reach is 27.9 um in the block and
+23.0 um in the derivative, both for the NAND2, and the spares take 1.34% and
+1.41% of the standard-cell area, which the repairs have grown.
+
+15.4 Metal-only changes
+-----------------------
+
+A change is written as a list of connections (``disconnect``, ``connect``
+and ``create``) and applied by ``make metal-eco`` to a level's signed-off
+routed database. The stage refuses any change that would add, remove, move or
+resize a cell, fill and tie cells included. Every net outside the list is
+turned into fixed wiring while the listed nets are routed, so neighbours and
+clock trunks cannot move, and the stage fails unless the nets whose wiring
+differs from the base are exactly the listed ones. It writes the final
+views, parasitics and GDS as the main flow does.
+
+Because no net outside the list moves, the clock tree and every other path
+keep their delays, and the room that a change needs lies in its own paths.
+
+15.5 Room for a change
+----------------------
+
+A rewired net carries more pins and wire, which slows its other loads, and
+new wires couple to the wires beside them. The drill change of the block
+(tests/drill, 46 changes on 17 nets, run 22 in runs/) measured what that
+costs the paths that the change does not touch. The table below compares its
+sign-off timing with the base's.
+
+=================================== ============ ============
+Figure                              SS           FF
+=================================== ============ ============
+Clock latency of any sink, change   0.84 ps      0.51 ps
+clk_core skew, base and drill       30.75 ps     27.25 ps
+Hold of untouched paths, change     1.18 ps      0.81 ps
+Setup of untouched paths, change    1.77 ps      0.87 ps
+Hold of loads of rewired nets       -4.4 ps      -4.3 ps
+=================================== ============ ============
+
+A change therefore needs about 1 ps of skew and 1.2 ps of hold on the paths
+it does not touch, and up to about 5 ps of hold where it loads a net further.
+The room that both levels keep after routing is a clk_core skew of at most
+38 ps at SS, 2 ps under the 40 ps target, and a hold slack of at least 5 ps
+at FF. The block has 30.3 ps and +10.3 ps, and the derivative 32.2 ps and
++7.0 ps (runs 19 and 20). A change's own paths must meet hold with what the
+islands hold, for which each island keeps three buffers of about 13 ps each
+at FF.
