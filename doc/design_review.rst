@@ -396,14 +396,14 @@ No.   Severity  Failing case                                Fix                 
 ====  ========  ==========================================  ==========================================  ==================================
 E1    Serious   Spare scan flops outside the chains would   Spare flops stay out of the chains          The check passes on both levels,
                 fail the floorplan and scan check, which    (cd_tracker design specification, section   with 92 and 128 spare flops and
-                took every scan flop for a chain element,   15.1). The scan stitch leaves out flops     chains of 615 to 616 and 757 to
-                and the scan stitch traced the clock of     named spare_ before it traces clocks. The   758 flops (runs 19 and 20). It
-                every scan flop it found.                   floorplan and scan check holds them to      fails on the block's chain list
-                                                            tied data, an ungated leaf and no chain,    without one functional flop, on a
-                                                            and every other scan flop must still sit    functional flop whose name holds
-                                                            in exactly one chain.                       spare but does not begin with
-                                                                                                        spare_, and on a spare flop in a
-                                                                                                        chain.
+                took every scan flop for a chain element,   15.1). The scan stitch leaves out the       chains of 615 to 616 and 757 to
+                and the scan stitch traced the clock of     flops whose names begin with the spare      758 flops (runs 19 and 20). It
+                every scan flop it found.                   prefix before it traces clocks. The         fails on the block's chain list
+                                                            floorplan and scan check holds them to      without one functional flop, on a
+                                                            tied data, an ungated leaf and no chain,    functional flop whose name holds
+                                                            and every other scan flop must still sit    the word spare but does not begin
+                                                            in exactly one chain.                       with the prefix, and on a spare
+                                                                                                        flop in a chain.
 
 E2    Serious   The clock gating check would class a spare  The island mix holds no clock gate. Spare   The clock gating figures of both
                 flop with tied data as loading every        flops sit on ungated leaves and need no     levels: 6,939 of 7,473 flops
@@ -417,8 +417,8 @@ E2    Serious   The clock gating check would class a spare  The island mix holds
                                                                                                         for a spare.
 
 E3    Serious   A spare flop with a tied clock pin has no   Spare flops hang on their domain's root     The placed-design checks in CI at
-                clock, and the placed-design checks, the    net from placement on, so that clock tree   both levels, and the whole sign-
-                sign-off's constrained check (check_setup)  synthesis gives each an ungated leaf.       off of both (runs 19 and 20),
+                clock, and the placed-design checks, the    net from placement on, so that clock tree   both levels, and the whole
+                sign-off's constrained check (check_setup)  synthesis gives each an ungated leaf.       sign-off of both (runs 19 and 20),
                 and the scan stitch all stop on an          Their data pins are tied, and they are      whose constrained and clocks
                 unclocked register.                         kept from the repairs only once the tree    checks pass with every spare flop
                                                             stands.                                     clocked. The floorplan and scan

@@ -30,6 +30,12 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
 16    10326aa  Routed, whole sign-off +31.5     0         +10.0     7 tracks   0      9,824
 17    e54178d  Routed, signed off     +31.5     0         +10.0     7 tracks   0      9,824
 18    a5cb7d6  Routed, released       +31.5     0         +10.0     7 tracks   0      9,824
+19    a63b669  Block, whole sign-off  +45.8     0         +10.3     3 tracks   0      7,417
+20    b0ebebb  x4, whole sign-off     +35.0     0         +7.0      2 tracks   0      9,816
+21    b0ebebb  Drill ECO, sign-off    +45.8     0         +10.3     -          0      7,417
+22    b0ebebb  Drill ECO, recorded    +45.8     0         +10.3     -          0      7,417
+23    b54a109  Both levels, recorded  +45.8,    0         +10.3,    3, 2       0      7,417,
+                                      +35.0               +7.0      tracks            9,816
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -61,3 +67,10 @@ area of the sign-off; its layout is the one that runs 16 and 17 signed, byte
 for byte. Runs 17 and 18 built and judged both levels, and the block's
 figures in them equal those of run 8. Run 18 is the clean rebuild of release
 1.1 with the release bars.
+
+Runs 19 to 23 give both levels spare cells and prove the metal-only ECO on
+the drill change of the block, and share one record. Runs 19 to 22 were made
+in the working folder with the files of the commits named, and their layouts
+are those that the later commits rebuild. The drill's runs
+route only the change list's nets, so the global route's overflow does not
+apply. Run 23 gives the block's figures first and the derivative's second.

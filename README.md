@@ -19,50 +19,49 @@ and the eight coefficient lookup lanes stay at full size.
 The repository holds two levels of the same RTL. `cd_tracker`, the block
 above, was signed off and released as version 1.0. `cd_tracker_x4`, the
 derivative with four butterflies and eight cost lanes held to 6,000 cycles
-per block in an outline of its own, is **signed off** too, and version 1.1
-releases both levels (section Release 1.1 below). A chip holds one of the
-two sizes, since both lay out a cell named `cd_tracker`.
+per block in an outline of its own, is **signed off** too. Version 1.2
+releases both levels with islands of spare cells for metal-only changes and
+a scripted metal-only ECO stage, proven on a drill change (section Release
+1.2 below). A chip holds one of the two sizes, since both lay out a cell
+named `cd_tracker`.
 
 ![Placed cells coloured by unit: the eight banks along the north edge with their registers below them, butterflies in the centre and east, tap ingest south of the bank channel, the coefficient generator across the south band, and the tap, coefficient and setting pins on the south edge](doc/layout.png)
 
 The picture is written by `make layout-picture` (scripts/placement_picture.py)
-from the routed layout of run 8. Pins take the colour of the unit that they
-serve.
+from the routed layout of run 23. Pins take the colour of the unit that they
+serve, and the spare cells are drawn in black.
 
 ## Status
 
-Figures below come from run 8 (runs/r06_signed_off.rst), one
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit e0c413c
-with an empty build folder, unless a row names another run. The sign-off
-command gave **SIGNOFF PASS** and every own check passed, so the block is
-**signed off** at the limits of the specification. Run 9, a second clean
-`make signoff` of commit d958686, repeated every figure exactly. After the
-derivative was added, runs 13 and 14 (clean `make signoff` of both levels,
-commits 42f2958 and a9e74f3) gave the block every figure of run 8 again, and
-run 14 passed its record check with the locked limits beside it
-(runs/r07_derivative_first_pass.rst). Runs 17 and 18 of release 1.1 gave them
-once more, with 14 of 14 faults, the block's committed views equal to the
-rebuilt ones and, in run 18, the release bars passed
-(runs/r08_derivative_closure.rst).
+Figures below come from run 23 (runs/r09_eco_base.rst), one
+`make signoff-level SIGNOFF_FLAGS=--record` of each level with the spare
+cells, unless a row names another run. Run 19 gave the same figures before
+them. The sign-off command gave **SIGNOFF PASS** with 14 of 14 faults, the
+committed views equal to the rebuilt ones and the pins, pin order and outline
+equal to release 1.1's, and every own check passed, so the block is
+**signed off** at the limits of the specification. Release 1.1's figures of
+the block are those of run 8 (runs/r06_signed_off.rst), and section 2 of the
+ECO base's run record compares the two.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +33.7 ps (func, SS) | 8 |
-| Hold, SS and FF | no negative slack | +6.2 ps (FF), +25.5 ps (SS) | 8 |
-| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,462 ps (SS), hold +6.2 ps (FF); clk_ring port skew 4.3 ps | 8 |
-| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints; sdc check passes | 8 |
-| Port budgets | tap 355 ps, coef 400 ps, setting 310 ps, ring 4.5 ns | sdc, clocks and slack checks pass; port skew 15.1 ps | 8 |
-| Throughput | 11,000 cycles per block, the figure that the requirements accept for the two butterflies that the sizing rule chose (6,000 holds for four) | 9,907 cycles at the latency maxima | 8 |
-| Cells | about 49,000 placed (estimate) | 50,587 placed, 42,464 synthesized | 8 |
-| Scan | 12 chains within 5% | 12 chains of 615 or 616, shift simulation passes | 8 |
-| Clock gating | throughout | 6,939 of 7,381 flops (94.0%) behind 112 gates, 17 of them on the macros; ten one-bit flags and the block state hold without a gate, listed with reasons | 8 |
-| Outline | 1.6:1, long side south, 46% at start, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.10% | 8 |
-| Vt mix | SLVT at most 25% of cells | 6.1% | 8 |
-| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 8 |
-| Static IR drop | 3% per rail at SS | 1.56% (9.8 mV) on VSS, 1.24% on VDD | 8 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 36.8 / 251.1 ps, clk_ring 8.0 / 165.5 ps | 8 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 8 |
-| Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 review faults caught | 8 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +45.8 ps (func, SS) | 23 |
+| Hold, SS and FF | no negative slack | +10.3 ps (FF), +26.2 ps (SS) | 23 |
+| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,492 ps (SS), hold +10.3 ps (FF); clk_ring port skew 2.7 ps | 23 |
+| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints; sdc check passes | 23 |
+| Port budgets | tap 355 ps, coef 400 ps, setting 310 ps, ring 4.5 ns | sdc, clocks and slack checks pass; port skew 12.0 ps | 23 |
+| Throughput | 11,000 cycles per block, the figure that the requirements accept for the two butterflies that the sizing rule chose (6,000 holds for four) | 9,907 cycles at the latency maxima | 23 |
+| Cells | about 49,000 placed (estimate) | 51,368 placed with 828 spares, 42,464 synthesized | 23 |
+| Spare cells | islands for metal-only changes, within reach of every logic cell | 46 islands of 18 cells, 1.34% of the cell area, reach 27.9 um (bound 30 um) | 23 |
+| Scan | 12 chains within 5% | 12 chains of 615 or 616, spares outside, shift simulation passes | 23 |
+| Clock gating | throughout | 6,939 of 7,381 functional flops (94.0%) gated, 92.9% with the 92 spare flops; ten one-bit flags and the block state hold without a gate, listed with reasons | 23 |
+| Outline | 1.6:1, long side south, 46% at start, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.10%; pins, pin order and outline equal to release 1.1's | 23 |
+| Vt mix | SLVT at most 25% of cells | 9.9% | 23 |
+| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 23 |
+| Static IR drop | 3% per rail at SS | 1.56% (9.8 mV) on VSS, 1.24% on VDD | 23 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 30.3 / 246.1 ps, clk_ring 7.7 / 166.6 ps | 23 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 23 |
+| Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 review faults caught | 23 |
 
 Closed:
 
@@ -82,9 +81,14 @@ Closed:
   the review table names.
 - Floorplan, pins, power grid, scan, placement, clock trees, routing, fill and
   GDS, all from committed scripts; every sign-off check passes.
-- Own checks: floorplan and scan targets, SLVT share, clock targets, clock
-  gating, scan shift simulation and four-state simulation, each seen to fail
-  on a bad input. Setup and hold margins by unit are in the run record.
+- Own checks: floorplan and scan targets, spare cells and their reach, SLVT
+  share, clock targets, clock gating, scan shift simulation and four-state
+  simulation, each seen to fail on a bad input. Setup and hold margins by
+  unit are in the run record.
+- Spare cells for metal-only changes in both levels (design specification,
+  section 15), and a metal-only ECO stage, `make metal-eco`, proven on a
+  drill change of the block (`make drill`, tests/drill/) whose sign-off
+  passed with 0 cells added, removed or moved and 17 nets rerouted.
 - Hand-off views (`make handoff`), read back and compared with flat timing of
   the block. The abstract and both timing models are committed under
   `views/`, and the sign-off compares them with every rebuild.
@@ -112,41 +116,79 @@ runs/r08_derivative_closure.rst.
 
 ![Placed cells of cd_tracker_x4 coloured by unit: the bank band along the north edge, the butterflies under its middle and east, the cost lanes in the west between the butterflies and the loop filter, and the coefficient generator across the south band](doc/layout_x4.png)
 
-Figures below come from run 17, one `make signoff SIGNOFF_FLAGS=--record`
-of commit e54178d that built and judged both levels, unless a row names
-another run. The sign-off command gave **SIGNOFF PASS** with the die-area
-goal of the frozen outline, 16 of 16 planted faults caught and the committed
-views equal to the rebuilt ones, and every own check passed, so the
-derivative is **signed off**. Run 18, the clean rebuild of release 1.1 with
-`--release`, repeated every figure.
+Figures below come from run 23, the derivative's
+`make signoff-level SIGNOFF_FLAGS=--record` with the spare cells, unless a
+row names another run. Run 20 gave the same figures before it. The sign-off
+command gave **SIGNOFF PASS** with the die-area goal of the frozen outline,
+16 of 16 planted faults caught, the committed views equal to the rebuilt ones
+and the pins, pin order and outline equal to release 1.1's, and every own
+check passed, so the derivative is **signed off**. Release 1.1's figures are
+those of run 17 (runs/r08_derivative_closure.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +31.5 ps (func, SS) | 17 |
-| Hold, SS and FF | no negative slack | +10.0 ps (FF), +28.5 ps (SS) | 17 |
-| Throughput | 6,000 cycles per block | 5,303 cycles at the latency maxima (budget 5,320) | 17 |
-| Cells | at most 132,000; about 66,000 placed (estimate) | 68,348 placed, 58,300 synthesized | 17 |
-| Scan | 12 chains within 5% | 12 chains of 757 or 758, shift simulation passes | 17 |
-| Clock gating | throughout | 8,516 of 9,089 flops (93.7%) gated, the ungated holding flops listed with reasons | 17 |
-| Outline | 1.6:1, long side south, 46% at start, frozen at 24,042 um2 | 196.128 x 122.580 um (24,041.4 um2), 1.6000:1, 46.00% | 17 |
-| Vt mix | SLVT at most 25% of cells | 8.1% | 17 |
-| Static IR drop | 3% per rail at SS | 1.93% (12.1 mV) on VDD, 1.70% on VSS, at the bank macros | 17 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 39.8 / 272.1 ps, clk_ring 4.9 / 150.4 ps | 17 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 17 |
-| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 16 of 16 planted faults caught | 17 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +35.0 ps (func, SS) | 23 |
+| Hold, SS and FF | no negative slack | +7.0 ps (FF), +21.9 ps (SS) | 23 |
+| Throughput | 6,000 cycles per block | 5,303 cycles at the latency maxima (budget 5,320) | 23 |
+| Cells | at most 132,000; about 66,000 placed (estimate) | 67,845 placed with 1,152 spares, 58,300 synthesized | 23 |
+| Spare cells | islands for metal-only changes, within reach of every logic cell | 64 islands of 18 cells, 1.41% of the cell area, reach 23.0 um (bound 30 um) | 23 |
+| Scan | 12 chains within 5% | 12 chains of 757 or 758, spares outside, shift simulation passes | 23 |
+| Clock gating | throughout | 8,516 of 9,089 functional flops (93.7%) gated, 92.4% with the 128 spare flops, the ungated holding flops listed with reasons | 23 |
+| Outline | 1.6:1, long side south, 46% at start, frozen at 24,042 um2 | 196.128 x 122.580 um (24,041.4 um2), 1.6000:1, 46.00%; pins, pin order and outline equal to release 1.1's | 23 |
+| Vt mix | SLVT at most 25% of cells | 7.3% | 23 |
+| Static IR drop | 3% per rail at SS | 1.93% (12.1 mV) on VDD, 1.70% on VSS, at the bank macros | 23 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 32.2 / 262.9 ps, clk_ring 5.1 / 163.8 ps | 23 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 23 |
+| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 16 of 16 planted faults caught | 23 |
 
 The closure took out the M6 straps that the first pass had doubled over the
 centre, because a routed run without them dropped 1.93% against 1.91% and
 they cost 7.5% of the M6 routing resources. It left the cost lanes where
 placement puts them, because their worst paths lie inside each lane with
 wire under 1% of the delay, while their input wires from the butterflies keep
-over 400 ps. The clk_core skew of 39.8 ps meets the 40 ps target of the
-specification with 0.2 ps to spare.
+over 400 ps. Release 1.1's clk_core skew of 39.8 ps came from a delayed
+branch whose buffer added twice the delay assumed. The clock balance now
+times each delayed branch again, and release 1.2 has 32.2 ps.
 
 Open for the derivative, as for the block: macro timing, power and IR drop
 rest on typical-only macro views and are estimates, the share of the IR-drop
 limit with the top is not agreed, and no top has been built with its views.
 Three mutants survive in its draw, each argued in runs/ to change no output.
+
+## Release 1.2
+
+Version 1.2 releases both levels with islands of spare cells and the
+metal-only ECO stage. It is the commit that adds this section, whose RTL,
+testbench, pins, pin order, outline, macro placement and grid are those of
+release 1.1. Nothing stands in signoff/pending.
+
+| Item | cd_tracker | cd_tracker_x4 |
+|---|---|---|
+| Spare cells | 828 in 46 islands, 1.34% of the cell area | 1,152 in 64 islands, 1.41% of the cell area |
+| Reach, largest distance to a spare of each kind | 27.9 um (bound 30 um) | 23.0 um (bound 30 um) |
+| Cost in setup, hold at FF | +33.7 to +45.8 ps, +6.2 to +10.3 ps | +31.5 to +35.0 ps, +10.0 to +7.0 ps |
+| Cost in cells, cell area, power | +781 cells, +1.25%, 40.0 to 40.8 mW | -503 cells, -0.08%, 54.9 mW both |
+| IR drop VDD / VSS | 1.24 / 1.56%, as release 1.1 | 1.93 / 1.70%, as release 1.1 |
+| clk_core skew, insertion | 30.3 / 246.1 ps (36.8 / 251.1) | 32.2 / 262.9 ps (39.8 / 272.1) |
+| Pins, pin order, outline against release 1.1 | 0 changes | 0 changes |
+
+A fix after the base layers is written as a change list and applied with
+`make metal-eco LEVEL=... ECO_CHANGES=FILE ECO_DIR=DIR` to the level's
+routed database. The stage routes only the listed nets, holds every other
+net where it lies, fails unless exactly the listed nets changed, and writes
+the final views, parasitics and GDS. The drill (`make drill`, tests/drill/)
+adds a FLAGS bit of the block with seven spare cells from islands of two
+units, a spare flop among them. Its sign-off in a copy of the project with
+the changed RTL (run 22) gave:
+
+    PASS  frozen       4 of 4 items passed
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=17
+    SIGNOFF PASS cd_tracker_drill: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+and the changed bench fails on the base layout, as it must. The drill is
+never released. The views of release 1.2 and their checksums are in the
+integration notes, section 12. The abstracts equal release 1.1's, and the
+timing models and tree latencies changed.
 
 ## Release 1.1
 
@@ -263,7 +305,7 @@ The test command, which CI runs, is:
 It runs the model checks and then, for each level, the testbench with
 coverage and mutants under the sign-off command, synthesis, the flow through placement, the placed-design
 checks, the early sign-off on the placed DEF, the floorplan and scan target
-check, the SLVT share, the equivalence proof of the placed netlist and the
+check, the spare reach, the SLVT share, the equivalence proof of the placed netlist and the
 clock gating check of the placed netlist.
 
 Every target takes `LEVEL=cd_tracker` (the default) or
@@ -275,5 +317,7 @@ flat timing), `make views` (the hand-off views, then the abstract and models
 copied to `views/`), `make clock-gating`, `make margins` (setup and hold
 margins by unit from the last sign-off run), and `make signoff` (for each
 level the whole flow, the hand-off views, the whole sign-off with its faults
-check, the own checks and the margins, outside CI). `build/` holds every
-result and is not committed.
+check, the own checks and the margins, outside CI), `make spare-reach`,
+`make metal-eco` (a change list on a level's routed database) and
+`make drill` (the drill change of the block, in build/drill, with its own
+sign-off). `build/` holds every result and is not committed.
