@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 ==========================================================
-Runs 19 to 23: spare cells, metal-only ECO, release 1.2
+Runs 19 to 25: spare cells, metal-only ECO, release 1.2
 ==========================================================
 
 1 Runs
@@ -32,6 +32,13 @@ Run   Commit       Wall time  What it did
 23    b54a109      21 min 55  ``make signoff-level SIGNOFF_FLAGS=--record`` of
                    and        both levels side by side in the working folder,
                    28 min 35  on 6 and 8 jobs
+24    cc4d5d1      44 min 43  Clean ``make signoff SIGNOFF_FLAGS=--release``
+                              of release 1.2 with CI beside it; the disk
+                              filled in the derivative's faults check
+25    cc4d5d1      57 min 32  Clean ``make signoff SIGNOFF_FLAGS=--release``
+                   and        of release 1.2, both levels, with the locked
+                   34 min 56  limits beside the checkout, then ``make drill``
+                              on its build, beside the derivative's sign-off
 ===== ============ ========== ==================================================
 
 Runs 19 to 22 were made in the working folder while their flow, checks and
@@ -252,9 +259,42 @@ check passed::
     SIGNOFF PASS cd_tracker_x4: 31 passed; not applicable: antenna, levels, record
 
 Its figures equal those of runs 19 and 20 to the digits of runs/signoff.csv,
-and its layouts are the same files. Release 1.2 is the commit that adds this
-record, with the figures of run 23 in the README. The release bars are
-applied by the clean rebuild of that commit, whose record follows.
+and its layouts are the same files. Release 1.2 is commit cc4d5d1, which
+added this record with the figures of run 23 in the README.
+
+Run 24, the first clean rebuild of commit cc4d5d1 with the release bars,
+passed the block, and then failed the derivative's faults check for want of
+disk, while a CI run of the same commit shared the machine. Five faults could
+not be planted: four benches stopped at compilation and one copy of the
+project ended with ``No space left on device``. Old build folders were
+removed, and run 25 repeated the clean rebuild from an empty build folder::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       14 of 14 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker: 32 passed; not applicable: antenna, levels
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       16 of 16 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker_x4: 32 passed; not applicable: antenna, levels
+
+Every own check of both levels passed. The GDS, netlist and parasitics of
+both levels have the checksums of run 23 (integration notes, section 12), and
+the committed views equal the rebuilt ones. ``make drill`` on run 25's build
+then rebuilt the copy, its synthesis and the ECO, and gave::
+
+    17 of 55590 nets differ, 0 of 662 clock nets
+    PASS  frozen       4 of 4 items passed
+    PASS  record       16 of 16 items passed
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=17
+    SIGNOFF PASS cd_tracker_drill: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    gatesim failed as expected: final/test=workload: ... BENCH FAIL [ring, clk_ring cycle 183]
+      frame for register 0x11 beat 3: expected answer 03 (mask 03), got valid 1 data 01
+
+CI passed from a clean clone of commit cc4d5d1 with an empty HOME in 15 min
+22 s, both levels, with both equivalence proofs EQUIVALENT.
 
 9 Not checked
 =============

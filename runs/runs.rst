@@ -36,6 +36,10 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
 22    b0ebebb  Drill ECO, recorded    +45.8     0         +10.3     -          0      7,417
 23    b54a109  Both levels, recorded  +45.8,    0         +10.3,    3, 2       0      7,417,
                                       +35.0               +7.0      tracks            9,816
+24    cc4d5d1  Disk full in faults    +45.8,    0         +10.3,    3, 2       0      7,417,
+                                      +35.0               +7.0      tracks            9,816
+25    cc4d5d1  Both levels, released  +45.8,    0         +10.3,    3, 2       0      7,417,
+               and the drill          +35.0               +7.0      tracks            9,816
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -68,9 +72,12 @@ for byte. Runs 17 and 18 built and judged both levels, and the block's
 figures in them equal those of run 8. Run 18 is the clean rebuild of release
 1.1 with the release bars.
 
-Runs 19 to 23 give both levels spare cells and prove the metal-only ECO on
+Runs 19 to 25 give both levels spare cells and prove the metal-only ECO on
 the drill change of the block, and share one record. Runs 19 to 22 were made
 in the working folder with the files of the commits named, and their layouts
 are those that the later commits rebuild. The drill's runs
 route only the change list's nets, so the global route's overflow does not
-apply. Run 23 gives the block's figures first and the derivative's second.
+apply. Runs 23 to 25 give the block's figures first and the derivative's
+second. Run 24, the first clean rebuild of release 1.2, ran out of disk in the
+derivative's faults check, and run 25 is the clean rebuild with the release
+bars, followed by the drill on its build.

@@ -158,18 +158,43 @@ Three mutants survive in its draw, each argued in runs/ to change no output.
 ## Release 1.2
 
 Version 1.2 releases both levels with islands of spare cells and the
-metal-only ECO stage. It is the commit that adds this section, whose RTL,
-testbench, pins, pin order, outline, macro placement and grid are those of
-release 1.1. Nothing stands in signoff/pending.
+metal-only ECO stage. It is commit cc4d5d1, whose RTL, testbench, pins, pin
+order, outline, macro placement and grid are those of release 1.1. The later
+commits add only run records and documents. Nothing stands in
+signoff/pending.
+
+Run 25 is one `make signoff SIGNOFF_FLAGS=--release` of commit cc4d5d1 on a
+clean checkout with an empty build folder and the locked limits beside it,
+followed by `make drill` on its build. In 57 minutes 32 seconds on 15 cores
+it rebuilt both levels to GDS, wrote their views and ran the release bars
+with nothing open, and every own check passed:
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       14 of 14 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker: 32 passed; not applicable: antenna, levels
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       16 of 16 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker_x4: 32 passed; not applicable: antenna, levels
+
+Its figures equal those of run 23, which the tables above and below give, to
+the last digit of runs/signoff.csv, and its GDS, netlist and parasitics have
+run 23's checksums. A first clean rebuild, run 24, ran out of disk in the
+derivative's faults check (runs/r09_eco_base.rst, section 8).
+
+The table below compares release 1.2 with release 1.1 (runs 8 and 17).
 
 | Item | cd_tracker | cd_tracker_x4 |
 |---|---|---|
 | Spare cells | 828 in 46 islands, 1.34% of the cell area | 1,152 in 64 islands, 1.41% of the cell area |
 | Reach, largest distance to a spare of each kind | 27.9 um (bound 30 um) | 23.0 um (bound 30 um) |
-| Cost in setup, hold at FF | +33.7 to +45.8 ps, +6.2 to +10.3 ps | +31.5 to +35.0 ps, +10.0 to +7.0 ps |
-| Cost in cells, cell area, power | +781 cells, +1.25%, 40.0 to 40.8 mW | -503 cells, -0.08%, 54.9 mW both |
+| Setup at SS, hold at FF, 1.1 to 1.2 | +33.7 to +45.8 ps, +6.2 to +10.3 ps | +31.5 to +35.0 ps, +10.0 to +7.0 ps |
+| Placed cells, cell area, power, 1.1 to 1.2 | +781 cells, +1.25%, 40.0 to 40.8 mW | -503 cells, -0.08%, 54.9 mW both |
 | IR drop VDD / VSS | 1.24 / 1.56%, as release 1.1 | 1.93 / 1.70%, as release 1.1 |
-| clk_core skew, insertion | 30.3 / 246.1 ps (36.8 / 251.1) | 32.2 / 262.9 ps (39.8 / 272.1) |
+| clk_core skew, insertion (1.1 in brackets) | 30.3 / 246.1 ps (36.8 / 251.1) | 32.2 / 262.9 ps (39.8 / 272.1) |
 | Pins, pin order, outline against release 1.1 | 0 changes | 0 changes |
 
 A fix after the base layers is written as a change list and applied with
@@ -179,11 +204,12 @@ net where it lies, fails unless exactly the listed nets changed, and writes
 the final views, parasitics and GDS. The drill (`make drill`, tests/drill/)
 adds a FLAGS bit of the block with seven spare cells from islands of two
 units, a spare flop among them. Its sign-off in a copy of the project with
-the changed RTL (run 22) gave:
+the changed RTL, on run 25's build, gave:
 
     PASS  frozen       4 of 4 items passed
+    PASS  record       16 of 16 items passed
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=17
-    SIGNOFF PASS cd_tracker_drill: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cd_tracker_drill: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 and the changed bench fails on the base layout, as it must. The drill is
 never released. The views of release 1.2 and their checksums are in the
