@@ -35,7 +35,8 @@ serve, and the spare cells are drawn in black.
 
 Figures below come from run 23 (runs/r09_eco_base.rst), one
 `make signoff-level SIGNOFF_FLAGS=--record` of each level with the spare
-cells, unless a row names another run. Run 19 gave the same figures before
+cells at commit b54a109, unless a row names another run. Run 25, the clean
+rebuild of release commit cc4d5d1, repeated every figure. Run 19 gave the same figures before
 them. The sign-off command gave **SIGNOFF PASS** with 14 of 14 faults, the
 committed views equal to the rebuilt ones and the pins, pin order and outline
 equal to release 1.1's, and every own check passed, so the block is
@@ -117,8 +118,8 @@ runs/r08_derivative_closure.rst.
 ![Placed cells of cd_tracker_x4 coloured by unit: the bank band along the north edge, the butterflies under its middle and east, the cost lanes in the west between the butterflies and the loop filter, and the coefficient generator across the south band](doc/layout_x4.png)
 
 Figures below come from run 23, the derivative's
-`make signoff-level SIGNOFF_FLAGS=--record` with the spare cells, unless a
-row names another run. Run 20 gave the same figures before it. The sign-off
+`make signoff-level SIGNOFF_FLAGS=--record` with the spare cells at commit
+b54a109, unless a row names another run. Run 25 repeated every figure. Run 20 gave the same figures before it. The sign-off
 command gave **SIGNOFF PASS** with the die-area goal of the frozen outline,
 16 of 16 planted faults caught, the committed views equal to the rebuilt ones
 and the pins, pin order and outline equal to release 1.1's, and every own
