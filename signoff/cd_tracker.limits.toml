@@ -101,3 +101,13 @@ max    = 11000
 [[goal]]
 figure = "die_area_um2"
 max    = 19132
+
+# ---------------------------------------------------------------------------
+# Power at SS on the workload
+# ---------------------------------------------------------------------------
+
+# Release 1.1's 40.0 mW, which a working recovery step gives back, less
+# about 4% of the standard-cell power from further recovery
+[[goal]]
+figure = "power_mw"
+max    = 39.5

@@ -101,3 +101,13 @@ max    = 6000
 [[goal]]
 figure = "die_area_um2"
 max    = 24042
+
+# ---------------------------------------------------------------------------
+# Power at SS on the workload
+# ---------------------------------------------------------------------------
+
+# Release 1.2's 54.9 mW less about 4% of the standard-cell power from
+# further recovery
+[[goal]]
+figure = "power_mw"
+max    = 54.1
