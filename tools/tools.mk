@@ -9,8 +9,10 @@ EQUIVALENCE ?= eqcheck
 
 TOOL_THREADS ?= 4
 
-# The layout scripts take OpenROAD's commands, which the router runs
-OPENROAD_EXE ?= $(ROUTER)
+# The layout scripts take OpenROAD's commands, which the router runs. The
+# router's own commands stand in hooks that the stages source.
+OPENROAD_EXE      ?= $(ROUTER)
+LAYOUT_TOOL_HOOKS ?= tools/hooks
 
 comma := ,
 space := $(subst ,, )
