@@ -24,6 +24,15 @@ proc read_timing_setup {} {
   set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
 }
 
+# Settings that only the router's own commands can make stand in a hook of
+# the tool's, so that the stages keep to the common command set
+proc source_tool_hook {name} {
+  if {![info exists ::env(LAYOUT_TOOL_HOOKS)]} {
+    error "LAYOUT_TOOL_HOOKS is not set, so the $name hook cannot be read"
+  }
+  source [file join $::env(LAYOUT_TOOL_HOOKS) $name.tcl]
+}
+
 proc open_stage {name} {
   read_db $::layout_dir/$name.odb
 }

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/power_recovery.tcl
 read_corner_libraries
 open_stage placed
 read_timing_setup
@@ -156,7 +157,13 @@ estimate_parasitics -placement
 
 # Pins keep their order and cones their logic, so that the routed netlist
 # stays as easy to prove equal to the synthesized one.
+source_tool_hook repair
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# Power recovery
+recover_power $recovery_setup_margin $hold_margin
+repair_timing -setup -setup_margin $recovery_setup_margin -skip_pin_swap
+
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/power_recovery.tcl
 read_corner_libraries
 open_stage 10_route
 set ::clock_tree_built 1
@@ -159,8 +160,14 @@ foreach clock [all_clocks] {
 # Repair
 # ============================================================================
 
+source_tool_hook repair
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+
+# Power recovery
+recover_power $eco_recovery_setup_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_recovery_setup_margin -skip_pin_swap
+
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 check_placement

@@ -20,7 +20,8 @@ GDS_PYTHON        ?= $(or $(PYTHON_EXE),python3)
 PICTURE_PYTHON    ?= $(GDS_PYTHON)
 
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
-              SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+              SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+              LAYOUT_TOOL_HOOKS=$(LAYOUT_TOOL_HOOKS)
 
 # One stage: the script of that name, its log, and the database it saves.
 define layout_stage
@@ -58,6 +59,7 @@ $(eval $(call layout_stamp,global_place,flow/global_place.tcl))
 $(eval $(call layout_stamp,spares,flow/spares.tcl))
 $(eval $(call layout_stamp,detail_place,flow/detail_place.tcl flow/scan_stitch.tcl))
 $(eval $(call layout_stamp,corners,flow/corners.tcl))
+$(eval $(call layout_stamp,recovery,flow/power_recovery.tcl $(LAYOUT_TOOL_HOOKS)/repair.tcl))
 $(eval $(call layout_stamp,cts,flow/cts.tcl))
 $(eval $(call layout_stamp,route,flow/route.tcl))
 $(eval $(call layout_stamp,eco,flow/eco.tcl))
@@ -106,13 +108,13 @@ LAYOUT_PLACED := $(addprefix $(LAYOUT_DIR)/,placed.odb placed.def placed.v scan_
 $(LAYOUT_PLACED) &: $(call stamp,detail_place settings constraints) $(LAYOUT_DIR)/7_spares.odb
 	$(call layout_stage,detail_place)
 
-$(LAYOUT_DIR)/8_cts.odb: $(call stamp,cts corners settings constraints) $(LAYOUT_DIR)/placed.odb
+$(LAYOUT_DIR)/8_cts.odb: $(call stamp,cts corners recovery settings constraints) $(LAYOUT_DIR)/placed.odb
 	$(call layout_stage,cts)
 
-$(LAYOUT_DIR)/10_route.odb: $(call stamp,route corners settings constraints) $(LAYOUT_DIR)/8_cts.odb
+$(LAYOUT_DIR)/10_route.odb: $(call stamp,route corners recovery settings constraints) $(LAYOUT_DIR)/8_cts.odb
 	$(call layout_stage,route)
 
-$(LAYOUT_DIR)/11_eco.odb: $(call stamp,eco corners settings constraints) $(LAYOUT_DIR)/10_route.odb
+$(LAYOUT_DIR)/11_eco.odb: $(call stamp,eco corners recovery settings constraints) $(LAYOUT_DIR)/10_route.odb
 	$(call layout_stage,eco)
 
 LAYOUT_FINAL := $(addprefix $(LAYOUT_DIR)/,final.odb final.def final.v final.spef \

@@ -29,6 +29,7 @@ file delete $report
 report_scene_slacks "global route" $report
 
 global_route -start_incremental
+source_tool_hook repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin

@@ -200,10 +200,22 @@ set clock_delay_ps     26
 # Margins over the estimated wires before routing, and over the extracted
 # wires in the repair round after it. That round's setup margin is the
 # larger, because it also recovers the paths that leave a delayed branch.
+# Its hold margin covers the ECO room of 5 ps at FF and the 3.7 ps by
+# which the flow's extraction read hold better than the sign-off's.
 set setup_margin       15
 set hold_margin        10
 set eco_setup_margin   25
-set eco_hold_margin    5
+set eco_hold_margin    10
+
+# ============================================================================
+# Power recovery
+# ============================================================================
+
+# Slack that threshold and size recovery leaves on every path it changes,
+# after the tree and again on extracted wires. The routed margin holds the
+# ECO room of 5 ps and 10 ps for the reroute of the cells it resizes.
+set recovery_setup_margin     15
+set eco_recovery_setup_margin 15
 
 # ============================================================================
 # Routing
