@@ -231,5 +231,16 @@ margins:
 	mv $(BUILD)/reports/margins.txt.new $(BUILD)/reports/margins.txt
 	cat $(BUILD)/reports/margins.txt
 
+# The sign-off's power by group, unit, flavour and clock gate
+POWER_SIGNOFF_DIR ?= build/signoff/$(LEVEL)
+POWER_DEF         ?= $(BUILD)/layout/final.def
+POWER_OUT         ?= $(BUILD)/reports/power_breakdown.txt
+POWER_LEFS        := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF_DIR) --config $(SIGNOFF_CONFIG) \
+	    --def $(POWER_DEF) --lef $(POWER_LEFS) --out $(POWER_OUT)
+
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(BUILD)/signoff_bench $(BUILD)/signoff_early
