@@ -13,10 +13,18 @@ TARGETS = {
 }
 CORNER = "func_ss"
 
+# Room of the design specification, section 15.5, that a base layout keeps
+# for metal-only changes: skew at most 38 ps at SS, 2 ps under the target
+SKEW_ROOM_PS = 38.0
+
 
 def main():
     parser = argparse.ArgumentParser(description="Checks skew and insertion delay against their targets.")
     parser.add_argument("report", help="clock report written by scripts/clock_report.tcl")
+    parser.add_argument("--skew-room", type=float, default=SKEW_ROOM_PS,
+                        help="skew bound of a base layout in ps (default %(default)s)")
+    parser.add_argument("--no-room", action="store_true",
+                        help="hold a layout after a metal-only change to the targets alone")
     args = parser.parse_args()
 
     try:
@@ -53,10 +61,12 @@ def main():
             ("skew", skew, target["skew_ps"]),
             ("insertion", latest, target["max_ps"]),
         ]
+        if not args.no_room:
+            verdicts.append(("skew room", skew, args.skew_room))
         for name, value, limit in verdicts:
             state = "PASS" if value <= limit else "FAIL"
             failed += state == "FAIL"
-            print("%s %-9s %-9s %7.1f ps (target %.0f ps)" % (state, clock, name, value, limit))
+            print("%s %-9s %-9s %7.1f ps (at most %.0f ps)" % (state, clock, name, value, limit))
     print("clock targets: %s" % ("pass" if failed == 0 else "fail (%d)" % failed))
     return 0 if failed == 0 else 1
 

@@ -125,6 +125,23 @@ keep   = ["pins", "pin_order", "outline"]
 reason = "a top placed against release 1.1 takes this level without a change of pins or outline"
 
 # ----------------------------------------------------------------------------
+# ECO room of the base layout
+# ----------------------------------------------------------------------------
+
+# Design specification, section 15.5. A metal-only change moves hold and
+# setup on paths it does not touch by a few picoseconds, so the base keeps
+# 5 ps of each. The room stays out of the included limits and the common
+# file, which an ECO's configuration takes, so that an ECO is held to the
+# specification's targets alone.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.005
+
+# ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
 
