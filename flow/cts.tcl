@@ -162,6 +162,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
 # Power recovery
 recover_power $recovery_setup_margin $hold_margin
+repair_design
 repair_timing -setup -setup_margin $recovery_setup_margin -skip_pin_swap
 
 repair_timing -hold -hold_margin $hold_margin

@@ -166,6 +166,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 
 # Power recovery
 recover_power $eco_recovery_setup_margin $eco_hold_margin
+repair_design
 repair_timing -setup -setup_margin $eco_recovery_setup_margin -skip_pin_swap
 
 repair_timing -hold -hold_margin $eco_hold_margin

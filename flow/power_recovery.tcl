@@ -79,6 +79,22 @@ proc recovery_pins {inst} {
   return $pins
 }
 
+# Worst slew on the nets that the cell drives, at the driver and every load
+proc driven_slew {inst} {
+  set worst 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
 proc worst_pin_slacks {pins} {
   set setup 1e30
   set hold 1e30
@@ -90,10 +106,11 @@ proc worst_pin_slacks {pins} {
 }
 
 # One cell is changed at a time and kept only if the worst setup slack on
-# its pins stays above the margin and its hold slack stays above the hold
-# margin or no worse than before. Cells are taken from the most slack down,
-# so that the long paths, whose cells share one slack, spend it first on
-# the cells met first.
+# its pins stays above the margin, its hold slack stays above the hold
+# margin or no worse than before, and the slew on the nets it drives stays
+# under the recovery's bound. Cells are taken from the most slack down, so
+# that the long paths, whose cells share one slack, spend it first on the
+# cells met first.
 proc recover_power {setup_margin hold_margin} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -150,7 +167,8 @@ proc recover_power {setup_margin hold_margin} {
       $inst swapMaster [$db findMaster $new]
       lassign [worst_pin_slacks $pins] setup_after hold_after
       if {$setup_after < $setup_margin
-          || ($hold_after < $hold_margin && $hold_after < $hold_before)} {
+          || ($hold_after < $hold_margin && $hold_after < $hold_before)
+          || [driven_slew $inst] > $::recovery_max_slew} {
         $inst swapMaster [$db findMaster $old]
         continue
       }

@@ -217,6 +217,10 @@ set eco_hold_margin    10
 set recovery_setup_margin     15
 set eco_recovery_setup_margin 15
 
+# Slew bound of a recovered cell's nets, 10% under the SS libraries' limit
+# of 320 ps, since the sign-off read slews up to 3% above the flow's
+set recovery_max_slew         290
+
 # ============================================================================
 # Routing
 # ============================================================================
