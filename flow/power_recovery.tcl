@@ -137,8 +137,10 @@ proc recover_power {setup_margin hold_margin} {
     if {$pins eq ""} {
       continue
     }
+    # Untimed cells, such as the scan enable's tree under case analysis,
+    # give no slack to judge a change by and stay as they are
     lassign [worst_pin_slacks $pins] setup hold
-    if {$setup > $setup_margin} {
+    if {$setup > $setup_margin && $setup < $::recovery_untimed_slack} {
       lappend candidates [list $inst $setup $pins]
     }
   }

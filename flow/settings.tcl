@@ -221,6 +221,9 @@ set eco_recovery_setup_margin 15
 # of 320 ps, since the sign-off read slews up to 3% above the flow's
 set recovery_max_slew         290
 
+# Slack above which a pin counts as untimed, in ps
+set recovery_untimed_slack    1e6
+
 # ============================================================================
 # Routing
 # ============================================================================
