@@ -444,3 +444,49 @@ E5    Serious   The router moves neighbours and clock       The ECO stage holds 
                                                             clock balance now times each delayed
                                                             branch again (section 11.1).
 ====  ========  ==========================================  ==========================================  ==================================
+
+8 Review of the power recovery
+==============================
+
+The plan for a power breakdown, a recovery step of its own, levers from the
+breakdown and release 1.3 was reviewed once against the requirements, release
+1.2's records and the sign-off command's notes, for failures against the
+budgets, at limits and at mode changes. The figures that it quoted from the
+records were recomputed and held. Its five findings are fixed, and each is
+covered by the check or run in its row.
+
+====  ========  ==========================================  ==========================================  ==================================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==================================
+P1    Serious   Slack floors in the locked limits would     The limits carry only the power goals.      The base sign-off of both levels
+                bind the drill and every ECO, whose         The ECO room (hold, setup, skew) is held    with the room goals (run 29), each
+                configuration includes them. A base at      on the base layouts by each level's own     goal seen to fail once (run 29 in
+                +5 ps of hold that spends the 4.3 ps that   sign-off configuration and by the           runs/), and the drill's sign-off
+                a change may take lands near +0.7 ps,       clock-target script, which the ECO's        against the limits alone (run 30).
+                which meets the specification but would     configuration does not include
+                fail a locked floor.                        (specification section 15.5).
+
+P2    Serious   The drill's recorded figures are release    The drill is recorded again after both      The drill's record run (run 30)
+                1.2's (40.76 mW, +45.8 ps). At 39.5 mW      levels, and its rows are committed before   and the clean rebuild's make drill
+                the drill's power lies over the record      the release commit.                         (run 31), whose record check
+                check's 2% bar, so make drill would fail                                                passes.
+                on the new base.
+
+P3    Serious   A goal of 10% of each level's standard-     The block's goal is release 1.1's 40.0 mW   The sign-off's power goal of each
+                cell power asks the derivative, whose       less 4% of its standard-cell power          level (run 29) and the run
+                recovery already worked, for 1.6 times      (39.5 mW), the derivative's 4% of its       record's breakdown with each
+                the only threshold recovery measured in     17.4 mW (54.1 mW).                          lever's gain.
+                the records.
+
+P4    Serious   A leaner tree could route to 39.5 ps of     The clock-target script holds each base     That script on both levels' final
+                skew and pass every check, and a change     layout to 38 ps (specification section      layouts (run 29), seen to fail on
+                of the drill's size (0.84 ps) would then    15.5), and the tree is no lever of this     a bound below the measured skew.
+                cross the 40 ps target.                     release.
+
+P5    Minor     A setup floor of 15 ps came from no         Section 15.5 derives a setup room of 5 ps   The base sign-off of both levels
+                record. It equals the flow's margin         on both clocks from the drill's spread on   with the setup goal (run 29).
+                before routing, and the drill lost 39.1 ps  untouched paths (at most 4.7 ps with the
+                only on clk_ring paths with over 4.5 ns     port budgets' reference moved), and states
+                of slack.                                   that a change finds its setup on the
+                                                            paths it touches.
+====  ========  ==========================================  ==========================================  ==================================

@@ -800,24 +800,116 @@ keep their delays, and the room that a change needs lies in its own paths.
 A rewired net carries more pins and wire, which slows its other loads, and
 new wires couple to the wires beside them. The drill change of the block
 (tests/drill, 46 changes on 17 nets, run 22 in runs/) measured what that
-costs the paths that the change does not touch. The table below compares its
-sign-off timing with the base's.
+costs. The table below compares the drill's sign-off timing with the base's,
+per endpoint, one corner at a time. An endpoint is touched when a rerouted
+net lies in its fan-in within the cycle or its register is a spare. Every
+touched endpoint of the drill was on clk_ring.
 
 =================================== ============ ============
 Figure                              SS           FF
 =================================== ============ ============
 Clock latency of any sink, change   0.84 ps      0.51 ps
 clk_core skew, base and drill       30.75 ps     27.25 ps
-Hold of untouched paths, change     1.18 ps      0.81 ps
-Setup of untouched paths, change    1.77 ps      0.87 ps
-Hold of loads of rewired nets       -4.4 ps      -4.3 ps
+Setup of untouched paths, clk_core  2.09 ps      0.89 ps
+Setup of untouched paths, clk_ring  2.97 ps      1.16 ps
+Hold of untouched paths, clk_core   1.51 ps      0.78 ps
+Hold of untouched paths, clk_ring   1.18 ps      0.56 ps
+Setup of touched paths, clk_ring    39.1 ps      \-
+Hold of touched paths, clk_ring     \-           4.16 ps
 =================================== ============ ============
 
-A change therefore needs about 1 ps of skew and 1.2 ps of hold on the paths
-it does not touch, and up to about 5 ps of hold where it loads a net further.
-The room that both levels keep after routing is a clk_core skew of at most
-38 ps at SS, 2 ps under the 40 ps target, and a hold slack of at least 5 ps
-at FF. The block has 30.3 ps and +10.3 ps, and the derivative 32.2 ps and
-+7.0 ps (runs 19 and 20). A change's own paths must meet hold with what the
+The figures are the largest losses. The port budgets count from the register
+nearest the mean clock arrival, and the drill moved that choice. Timed with
+each layout's own choice, the port paths of clk_core lost up to 4.7 ps of
+setup at SS and 4.4 ps of hold at FF.
+
+A change therefore finds its own setup and hold on the paths it touches, and
+needs up to 5 ps of setup and of hold on the paths it does not touch, on
+either clock, and about 1 ps of skew. The room that both levels keep after
+routing is a setup slack of at least 5 ps at SS, a hold slack of at least
+5 ps at FF, and a skew of at most 38 ps at SS, 2 ps under the 40 ps target.
+Each level's own sign-off configuration holds the slacks as goals, and the
+clock-target script holds the skew. The room stays out of the limits and
+the common configuration that an ECO's sign-off takes, so that a change is
+held to the targets alone. A change's own paths must meet hold with what the
 islands hold, for which each island keeps three buffers of about 13 ps each
-at FF.
+at FF. Power recovery (section 16) never spends this room.
+
+16 Power
+========
+
+16.1 Budget
+-----------
+
+The sign-off reports power at SS on the workload run (test=workload) at
+the signed-off period, with 2.0 mW added for each bank macro and 0.4 mW for
+each history macro. The specification's goals are 39.5 mW for the block and
+54.1 mW for the derivative. The macros take most of it. Their added figures
+come to 16.8 mW at both levels, and their clock pins take 12.0 mW in the
+block and 20.7 mW in the derivative, which reads each bank as often in a
+shorter run. A bank's read clock, its address register and its read data
+register open on the same enable, so every read is taken in, and the
+recovery of section 16.2 acts on the standard cells.
+
+16.2 Recovery step
+------------------
+
+The layout recovers power in a step of its own, after the clock tree and
+again on the extracted wires after routing. It follows the setup repair and
+comes ahead of the hold repair.
+
+1. Every standard cell with setup slack above the step's margin is a
+   candidate, except clock tree cells, clock gates, spare cells, cells
+   marked dont_touch or fixed, and cells with no timed path, such as the
+   scan enable's tree, which is held by case analysis.
+2. The candidates are taken from the most slack down. Each is moved one
+   threshold up (SLVT to LVT, and LVT to RVT in a second pass), then one
+   drive down, which registers are not.
+3. A change stays only if the worst setup slack on the cell's pins stays at
+   or above the margin, its hold slack at or above the stage's hold margin
+   or no worse than before, and the slew on the nets it drives under 290 ps,
+   10% under the SS libraries' limit of 320 ps. The sign-off read slews up
+   to 3% above the flow's.
+4. A design repair and a setup repair at the step's margin then mend the
+   nets and paths that a change slowed from beside them, by a load on a
+   shared net.
+
+The repairs price power in every sizing choice with a vectorless activity,
+so their own sizing passes keep the lower-power cells. Without the price,
+the first sizing pass of the tree stage sized every cell together, and was
+kept or taken back whole by the worst slack. On release 1.1's placement it
+was kept, with 25,676 cells moved to RVT, and on release 1.2's it was taken
+back (runs/ run 26).
+
+16.3 Margins
+------------
+
+The margins of the step and the repairs around it are given below.
+
+=============================== ============ ============ ============
+Stage                           Setup repair Recovery     Hold repair
+=============================== ============ ============ ============
+Clock tree, placement estimates 15 ps        15 ps        10 ps
+Repair round, extracted wires   25 ps        15 ps        10 ps
+=============================== ============ ============ ============
+
+The placement estimates read setup about 8 ps worse than the routed wires
+(release 1.2's block, 28 to 30 ps after the tree against 38 ps routed), so
+the tree stage's margins leave room for routing. In the repair round the
+recovery margin holds the 5 ps of setup room and 10 ps for the reroute of the
+cells that it resizes, and the flow's extraction reads setup about 7 ps worse
+than the sign-off's, so the base keeps well over its room. The flow's
+extraction read hold up to 3.7 ps better than the sign-off's (the
+derivative of release 1.2, 10.7 ps against 7.0 ps at FF), so the hold margin
+of 10 ps holds the 5 ps room with that error.
+
+16.4 Threshold policy
+---------------------
+
+Synthesis maps with LVT and SLVT and prices SLVT by its leakage. Registers
+and clock buffers come out in LVT. The recovery step moves every cell whose
+paths allow it to RVT, registers included, so that SLVT stays only on paths
+that need it, within the cap of 25% of cells. The clock tree and the clock
+gates stay in LVT, because a slower tree would move insertion delay and
+skew, which the room of section 15.5 holds. Spare cells keep the flavour of
+their island's mix.

@@ -40,6 +40,15 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
                                       +35.0               +7.0      tracks            9,816
 25    cc4d5d1  Both levels, released  +45.8,    0         +10.3,    3, 2       0      7,417,
                and the drill          +35.0               +7.0      tracks            9,816
+26    d968966  Tree stage, 1.1 and    +30.1,    -         +10.0,    -          -      -
+               1.2 placements         +26.4               +10.0
+27    d968966  Slew over the limit    -         -         -         4, 7       0      -
+                                                                    tracks
+28    b0985e8  Slew on scan enable    -         -         -         4, 7       0      -
+                                                                    tracks
+29    f1d47e3  Both levels, recorded  +19.5,    0         +10.8,    4, 7       0      7,298,
+                                      +19.0               +12.7     tracks            9,798
+30    f1d47e3  Drill ECO, recorded    +19.5     0         +10.5     -          0      7,298
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -81,3 +90,9 @@ apply. Runs 23 to 25 give the block's figures first and the derivative's
 second. Run 24, the first clean rebuild of release 1.2, ran out of disk in the
 derivative's faults check, and run 25 is the clean rebuild with the release
 bars, followed by the drill on its build.
+
+Runs 26 to 30 make power recovery a step of the flow and share one record.
+Run 26 timed the tree stage alone on release 1.1's and release 1.2's
+placements of the block, on the placement estimates. Runs 27 and 28 stopped
+at the sign-off's slew limit, and run 29 gives the block's figures first and
+the derivative's second. The release runs of version 1.3 have not been made.

@@ -28,16 +28,16 @@ named `cd_tracker`.
 ![Placed cells coloured by unit: the eight banks along the north edge with their registers below them, butterflies in the centre and east, tap ingest south of the bank channel, the coefficient generator across the south band, and the tap, coefficient and setting pins on the south edge](doc/layout.png)
 
 The picture is written by `make layout-picture` (scripts/placement_picture.py)
-from the routed layout of run 23. Pins take the colour of the unit that they
+from the routed layout of run 29. Pins take the colour of the unit that they
 serve, and the spare cells are drawn in black.
 
 ## Status
 
-Figures below come from run 23 (runs/r09_eco_base.rst), one
-`make signoff-level SIGNOFF_FLAGS=--record` of each level with the spare
-cells at commit b54a109, unless a row names another run. Run 25, the clean
-rebuild of release commit cc4d5d1, repeated every figure. Run 19 gave the same figures before
-them. The sign-off command gave **SIGNOFF PASS** with 14 of 14 faults, the
+Figures below come from run 29 (runs/r10_power_recovery.rst), one
+`make signoff-level SIGNOFF_FLAGS=--record` of each level with power
+recovery at commit f1d47e3, whose views and record rows are those of commit
+df78240, unless a row names another run. Rows that name run 23 are release
+1.2's (runs/r09_eco_base.rst) and did not change. The sign-off command gave **SIGNOFF PASS** with 14 of 14 faults, the
 committed views equal to the rebuilt ones and the pins, pin order and outline
 equal to release 1.1's, and every own check passed, so the block is
 **signed off** at the limits of the specification. Release 1.1's figures of
@@ -46,21 +46,22 @@ ECO base's run record compares the two.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +45.8 ps (func, SS) | 23 |
-| Hold, SS and FF | no negative slack | +10.3 ps (FF), +26.2 ps (SS) | 23 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +19.5 ps (func, SS); ECO room of 5 ps held | 29 |
+| Hold, SS and FF | no negative slack | +10.8 ps (FF), +30.9 ps (SS); ECO room of 5 ps held | 29 |
 | Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,492 ps (SS), hold +10.3 ps (FF); clk_ring port skew 2.7 ps | 23 |
 | Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints; sdc check passes | 23 |
 | Port budgets | tap 355 ps, coef 400 ps, setting 310 ps, ring 4.5 ns | sdc, clocks and slack checks pass; port skew 12.0 ps | 23 |
 | Throughput | 11,000 cycles per block, the figure that the requirements accept for the two butterflies that the sizing rule chose (6,000 holds for four) | 9,907 cycles at the latency maxima | 23 |
-| Cells | about 49,000 placed (estimate) | 51,368 placed with 828 spares, 42,464 synthesized | 23 |
-| Spare cells | islands for metal-only changes, within reach of every logic cell | 46 islands of 18 cells, 1.34% of the cell area, reach 27.9 um (bound 30 um) | 23 |
+| Cells | about 49,000 placed (estimate) | 50,446 placed with 828 spares, 42,464 synthesized | 29 |
+| Spare cells | islands for metal-only changes, within reach of every logic cell | 46 islands of 18 cells, 1.36% of the cell area, reach 23.0 um (bound 30 um) | 29 |
 | Scan | 12 chains within 5% | 12 chains of 615 or 616, spares outside, shift simulation passes | 23 |
 | Clock gating | throughout | 6,939 of 7,381 functional flops (94.0%) gated, 92.9% with the 92 spare flops; ten one-bit flags and the block state hold without a gate, listed with reasons | 23 |
 | Outline | 1.6:1, long side south, 46% at start, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.10%; pins, pin order and outline equal to release 1.1's | 23 |
-| Vt mix | SLVT at most 25% of cells | 9.9% | 23 |
+| Vt mix | SLVT at most 25% of cells | 3.0% SLVT, 10.7% LVT, 86.3% RVT | 29 |
+| Power | at most 39.5 mW at SS on the workload | 39.39 mW (28.83 mW in the macros with their added figures) | 29 |
 | Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 23 |
-| Static IR drop | 3% per rail at SS | 1.56% (9.8 mV) on VSS, 1.24% on VDD | 23 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 30.3 / 246.1 ps, clk_ring 7.7 / 166.6 ps | 23 |
+| Static IR drop | 3% per rail at SS | 1.56% (9.8 mV) on VSS, 1.24% on VDD | 29 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 30.0 / 247.1 ps (room 38 ps), clk_ring 6.4 / 165.5 ps | 29 |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 23 |
 | Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 review faults caught | 23 |
 
@@ -96,6 +97,10 @@ Closed:
 
 Open:
 
+- Version 1.3 is not released: the `--release` run of both levels and the
+  clean rebuild of its commit, with the drill on that build, have not been
+  made. Run 29 passed with the power goals, faults (14 and 16), rebuilt
+  and frozen checks, and wrote the record rows.
 - Macro timing, power and IR drop rest on the macros' typical-only views and
   are estimates.
 - Three mutants survive because they cannot change any output;
@@ -117,9 +122,10 @@ runs/r08_derivative_closure.rst.
 
 ![Placed cells of cd_tracker_x4 coloured by unit: the bank band along the north edge, the butterflies under its middle and east, the cost lanes in the west between the butterflies and the loop filter, and the coefficient generator across the south band](doc/layout_x4.png)
 
-Figures below come from run 23, the derivative's
-`make signoff-level SIGNOFF_FLAGS=--record` with the spare cells at commit
-b54a109, unless a row names another run. Run 25 repeated every figure. Run 20 gave the same figures before it. The sign-off
+Figures below come from run 29, the derivative's
+`make signoff-level SIGNOFF_FLAGS=--record` with power recovery at commit
+f1d47e3, unless a row names another run; rows that name run 23 are release
+1.2's and did not change. The sign-off
 command gave **SIGNOFF PASS** with the die-area goal of the frozen outline,
 16 of 16 planted faults caught, the committed views equal to the rebuilt ones
 and the pins, pin order and outline equal to release 1.1's, and every own
@@ -128,17 +134,18 @@ those of run 17 (runs/r08_derivative_closure.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +35.0 ps (func, SS) | 23 |
-| Hold, SS and FF | no negative slack | +7.0 ps (FF), +21.9 ps (SS) | 23 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +19.0 ps (func, SS); ECO room of 5 ps held | 29 |
+| Hold, SS and FF | no negative slack | +12.7 ps (FF), +37.0 ps (SS); ECO room of 5 ps held | 29 |
 | Throughput | 6,000 cycles per block | 5,303 cycles at the latency maxima (budget 5,320) | 23 |
-| Cells | at most 132,000; about 66,000 placed (estimate) | 67,845 placed with 1,152 spares, 58,300 synthesized | 23 |
-| Spare cells | islands for metal-only changes, within reach of every logic cell | 64 islands of 18 cells, 1.41% of the cell area, reach 23.0 um (bound 30 um) | 23 |
+| Cells | at most 132,000; about 66,000 placed (estimate) | 68,337 placed with 1,152 spares, 58,300 synthesized | 29 |
+| Spare cells | islands for metal-only changes, within reach of every logic cell | 64 islands of 18 cells, 1.41% of the cell area, reach 22.9 um (bound 30 um) | 29 |
 | Scan | 12 chains within 5% | 12 chains of 757 or 758, spares outside, shift simulation passes | 23 |
 | Clock gating | throughout | 8,516 of 9,089 functional flops (93.7%) gated, 92.4% with the 128 spare flops, the ungated holding flops listed with reasons | 23 |
 | Outline | 1.6:1, long side south, 46% at start, frozen at 24,042 um2 | 196.128 x 122.580 um (24,041.4 um2), 1.6000:1, 46.00%; pins, pin order and outline equal to release 1.1's | 23 |
-| Vt mix | SLVT at most 25% of cells | 7.3% | 23 |
-| Static IR drop | 3% per rail at SS | 1.93% (12.1 mV) on VDD, 1.70% on VSS, at the bank macros | 23 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 32.2 / 262.9 ps, clk_ring 5.1 / 163.8 ps | 23 |
+| Vt mix | SLVT at most 25% of cells | 2.4% SLVT, 11.2% LVT, 86.4% RVT | 29 |
+| Power | at most 54.1 mW at SS on the workload | 53.74 mW (37.51 mW in the macros with their added figures) | 29 |
+| Static IR drop | 3% per rail at SS | 1.92% (12.1 mV) on VDD, 1.70% on VSS, at the bank macros | 29 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 31.8 / 262.3 ps (room 38 ps), clk_ring 5.2 / 163.7 ps | 29 |
 | Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 23 |
 | Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 16 of 16 planted faults caught | 23 |
 
@@ -155,6 +162,38 @@ Open for the derivative, as for the block: macro timing, power and IR drop
 rest on typical-only macro views and are estimates, the share of the IR-drop
 limit with the top is not agreed, and no top has been built with its views.
 Three mutants survive in its draw, each argued in runs/ to change no output.
+
+## Power recovery, toward release 1.3
+
+The layout now recovers power in a step of its own, after the clock tree and
+again on extracted wires after routing (design specification, section 16),
+and its repairs price power, so that the block no longer depends on a sizing
+pass that came or went with the placement (runs/r10_power_recovery.rst,
+section 3). Run 29 signed off both levels at the locked power goals, with
+the ECO room of section 15.5 held as goals of each level's own configuration
+and in the clock-target script:
+
+    SIGNOFF PASS cd_tracker: 31 passed; not applicable: antenna, levels, record
+    SIGNOFF PASS cd_tracker_x4: 31 passed; not applicable: antenna, levels, record
+    SIGNOFF PASS cd_tracker_drill: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+| Item | cd_tracker, 1.2 to now | cd_tracker_x4, 1.2 to now |
+|---|---|---|
+| Power at SS (goal) | 40.76 to 39.39 mW (39.5) | 54.85 to 53.74 mW (54.1) |
+| Registers, combinational logic | 5.07 to 4.52 mW, 3.61 to 2.82 mW | 7.30 to 6.57 mW, 5.39 to 4.95 mW |
+| Standard-cell leakage | 0.80 to 0.25 mW | 0.68 to 0.29 mW |
+| SLVT / RVT share | 9.9 / 28.8% to 3.0 / 86.3% | 7.3 / 59.2% to 2.4 / 86.4% |
+| Setup at SS, hold at FF | +45.8 to +19.5 ps, +10.3 to +10.8 ps | +35.0 to +19.0 ps, +7.0 to +12.7 ps |
+| clk_core skew (room 38 ps) | 30.3 to 30.0 ps | 32.2 to 31.8 ps |
+| Hold buffers | 4,058 to 2,925 | 3,695 to 3,288 |
+
+The drill (run 30) passed on the new base with 0 cells added, removed,
+resized or moved and 17 nets rerouted, and its rows in runs/signoff.csv were
+recorded again. `make power-breakdown` gives the sign-off's power by group,
+unit, flavour, hold buffers and clock gates. Version 1.3 is not released
+yet: the `--release` run of both levels and the clean rebuild with the drill
+on its build have not been made, so release 1.2 remains the released
+version, and the views under `views/` are those of run 29.
 
 ## Release 1.2
 
