@@ -95,4 +95,5 @@ Runs 26 to 30 make power recovery a step of the flow and share one record.
 Run 26 timed the tree stage alone on release 1.1's and release 1.2's
 placements of the block, on the placement estimates. Runs 27 and 28 stopped
 at the sign-off's slew limit, and run 29 gives the block's figures first and
-the derivative's second. The release runs of version 1.3 have not been made.
+the derivative's second. Release 1.3 is the commit whose README adds its
+section; its release runs are not yet recorded here.

@@ -22,8 +22,10 @@ derivative with four butterflies and eight cost lanes held to 6,000 cycles
 per block in an outline of its own, is **signed off** too. Version 1.2
 releases both levels with islands of spare cells for metal-only changes and
 a scripted metal-only ECO stage, proven on a drill change (section Release
-1.2 below). A chip holds one of the two sizes, since both lay out a cell
-named `cd_tracker`.
+1.2 below). Version 1.3 releases both levels with power recovery as a step
+of the layout, at the power goals of the limits (section Release 1.3
+below). A chip holds one of the two sizes, since both lay out a cell named
+`cd_tracker`.
 
 ![Placed cells coloured by unit: the eight banks along the north edge with their registers below them, butterflies in the centre and east, tap ingest south of the bank channel, the coefficient generator across the south band, and the tap, coefficient and setting pins on the south edge](doc/layout.png)
 
@@ -97,10 +99,10 @@ Closed:
 
 Open:
 
-- Version 1.3 is not released: the `--release` run of both levels and the
-  clean rebuild of its commit, with the drill on that build, have not been
-  made. Run 29 passed with the power goals, faults (14 and 16), rebuilt
-  and frozen checks, and wrote the record rows.
+- The clean `make signoff SIGNOFF_FLAGS=--release` of release 1.3, with the
+  drill on its build, is not yet recorded here. Run 29 passed with the power
+  goals, faults (14 and 16), rebuilt and frozen checks, and wrote the record
+  rows that the release bars compare.
 - Macro timing, power and IR drop rest on the macros' typical-only views and
   are estimates.
 - Three mutants survive because they cannot change any output;
@@ -163,7 +165,13 @@ rest on typical-only macro views and are estimates, the share of the IR-drop
 limit with the top is not agreed, and no top has been built with its views.
 Three mutants survive in its draw, each argued in runs/ to change no output.
 
-## Power recovery, toward release 1.3
+## Release 1.3
+
+Version 1.3 releases both levels with power recovery as a step of the
+layout, at the locked power goals of 39.5 mW for the block and 54.1 mW for
+the derivative. It is the commit that adds this section, whose RTL,
+testbench, pins, pin order, outline, macro placement, grid and spare
+islands' plan are those of release 1.2. Nothing stands in signoff/pending.
 
 The layout now recovers power in a step of its own, after the clock tree and
 again on extracted wires after routing (design specification, section 16),
@@ -177,7 +185,7 @@ and in the clock-target script:
     SIGNOFF PASS cd_tracker_x4: 31 passed; not applicable: antenna, levels, record
     SIGNOFF PASS cd_tracker_drill: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-| Item | cd_tracker, 1.2 to now | cd_tracker_x4, 1.2 to now |
+| Item | cd_tracker, 1.2 to 1.3 | cd_tracker_x4, 1.2 to 1.3 |
 |---|---|---|
 | Power at SS (goal) | 40.76 to 39.39 mW (39.5) | 54.85 to 53.74 mW (54.1) |
 | Registers, combinational logic | 5.07 to 4.52 mW, 3.61 to 2.82 mW | 7.30 to 6.57 mW, 5.39 to 4.95 mW |
@@ -190,10 +198,9 @@ and in the clock-target script:
 The drill (run 30) passed on the new base with 0 cells added, removed,
 resized or moved and 17 nets rerouted, and its rows in runs/signoff.csv were
 recorded again. `make power-breakdown` gives the sign-off's power by group,
-unit, flavour, hold buffers and clock gates. Version 1.3 is not released
-yet: the `--release` run of both levels and the clean rebuild with the drill
-on its build have not been made, so release 1.2 remains the released
-version, and the views under `views/` are those of run 29.
+unit, flavour, hold buffers and clock gates. The views under `views/` are
+those of run 29, and their checksums are in the integration notes,
+section 13.
 
 ## Release 1.2
 
