@@ -466,10 +466,10 @@ P1    Serious   Slack floors in the locked limits would     The limits carry onl
                 which meets the specification but would     configuration does not include
                 fail a locked floor.                        (specification section 15.5).
 
-P2    Serious   The drill's recorded figures are release    The drill is recorded again after both      The drill's record run (run 30).
-                1.2's (40.76 mW, +45.8 ps). At 39.5 mW      levels, and its rows are committed before   The clean rebuild's make drill,
-                the drill's power lies over the record      the release commit.                         whose record check compares these
-                check's 2% bar, so make drill would fail                                                rows, is not yet recorded.
+P2    Serious   The drill's recorded figures are release    The drill is recorded again after both      The drill's record run (run 30)
+                1.2's (40.76 mW, +45.8 ps). At 39.5 mW      levels, and its rows are committed before   and the clean rebuild's make drill
+                the drill's power lies over the record      the release commit.                         (run 31), whose record check
+                check's 2% bar, so make drill would fail                                                passed on these rows.
                 on the new base.
 
 P3    Serious   A goal of 10% of each level's standard-     The block's goal is release 1.1's 40.0 mW   The sign-off's power goal of each

@@ -3,7 +3,7 @@
 .. ---------------------------------------------------------------------------
 
 ==========================================================
-Runs 26 to 30: power recovery
+Runs 26 to 31: power recovery
 ==========================================================
 
 1 Runs
@@ -35,12 +35,15 @@ Run   Commit       Wall time  What it did
                    under 40   both levels side by side, on 6 jobs each
 30    f1d47e3      about 35   The drill's ECO on the new base and its sign-off
                    min        with ``--record``, on 3 jobs, beside run 29
+31    62f5a64      93 min,    ``make signoff SIGNOFF_FLAGS=--release`` of release
+                   then       1.3 on a clean checkout with an empty build
+                   20 min     folder, then ``make drill`` on its build
 ===== ============ ========== ==================================================
 
 Runs 26 to 30 were made in the working folder. Runs 27 to 29 began with the
 files of the commits named, and the views that they wrote were committed after
-them (commit df78240). The release runs, ``--release`` at both levels and the
-clean rebuild with the drill on its build, have not been made yet.
+them (commit df78240). Run 31 is the release run of section 7, made on a
+clean checkout of the release commit.
 
 2 Breakdown of release 1.2
 ==========================
@@ -224,7 +227,56 @@ four-state simulation. The drill (run 30) passed its sign-off with 0 cells
 added, removed, resized or moved and 17 nets rerouted, and its changed bench
 failed on the base layout as required. The change list needed no edit.
 
-7 Not checked
+7 Release 1.3
+=============
+
+Release 1.3 is commit 62f5a64, which adds the README's section on it to the
+files of run 29; its flow, RTL, testbench, constraints and views are those of
+run 29, and nothing stands in signoff/pending. Run 31 is one
+``make signoff SIGNOFF_FLAGS=--release`` of that commit on a clean checkout,
+with an empty build folder and the locked limits beside it, on the default
+10 sign-off jobs. It rebuilt both levels from synthesis to GDS, wrote their
+views and ran the release bars with nothing open, in 93 min 4 s; a CI run of
+the same commit shared the machine for its first 17 minutes. It gave::
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       14 of 14 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker: 32 passed; not applicable: antenna, levels
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       16 of 16 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker_x4: 32 passed; not applicable: antenna, levels
+
+Every own check of both levels passed: floorplan and scan, spare reach,
+SLVT share (3.04% and 2.41%), clock targets with the 38 ps skew room, clock
+gating, scan shift, four-state reset on RTL and netlist, the hand-off views'
+read-back and the port slack comparison at SS and FF. Every figure of both
+levels in runs/signoff.csv equals run 29's to its last recorded digit, and
+the GDS, abstract, timing models, netlist and parasitics of both levels have
+run 29's checksums (integration notes, section 13).
+
+``make drill`` on run 31's build then rebuilt the copy, its synthesis and the
+ECO in 19 min 34 s, and gave::
+
+    17 of 54668 nets differ, 0 of 662 clock nets
+    PASS  frozen       4 of 4 items passed
+    PASS  record       16 of 16 items passed
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=17
+    SIGNOFF PASS cd_tracker_drill: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    gatesim failed as expected: final/test=workload: ... BENCH FAIL [ring, clk_ring cycle 183]
+      frame for register 0x11 beat 3: expected answer 03 (mask 03), got valid 1 data 01
+
+The drill's power (39.3904 mW), setup (+19.5 ps) and hold (+10.5 ps) equal
+run 30's, whose rows the record check compared, and the changed bench failed
+on the base layout, as it must.
+
+CI passed from a clean clone of commit 62f5a64 with an empty HOME in
+16 min 36 s, with both equivalence proofs EQUIVALENT.
+
+8 Not checked
 =============
 
 The recovery is judged on the flow's estimates and extraction, and the

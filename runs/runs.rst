@@ -49,6 +49,8 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
 29    f1d47e3  Both levels, recorded  +19.5,    0         +10.8,    4, 7       0      7,298,
                                       +19.0               +12.7     tracks            9,798
 30    f1d47e3  Drill ECO, recorded    +19.5     0         +10.5     -          0      7,298
+31    62f5a64  Both levels, released  +19.5,    0         +10.8,    4, 7       0      7,298,
+               and the drill          +19.0               +12.7     tracks            9,798
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -91,9 +93,10 @@ second. Run 24, the first clean rebuild of release 1.2, ran out of disk in the
 derivative's faults check, and run 25 is the clean rebuild with the release
 bars, followed by the drill on its build.
 
-Runs 26 to 30 make power recovery a step of the flow and share one record.
+Runs 26 to 31 make power recovery a step of the flow and share one record.
 Run 26 timed the tree stage alone on release 1.1's and release 1.2's
 placements of the block, on the placement estimates. Runs 27 and 28 stopped
 at the sign-off's slew limit, and run 29 gives the block's figures first and
-the derivative's second. Release 1.3 is the commit whose README adds its
-section; its release runs are not yet recorded here.
+the derivative's second. Run 31 is the clean rebuild of release 1.3
+(commit 62f5a64) with the release bars, followed by the drill on its build;
+its figures and checksums equal run 29's.

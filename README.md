@@ -39,7 +39,9 @@ Figures below come from run 29 (runs/r10_power_recovery.rst), one
 `make signoff-level SIGNOFF_FLAGS=--record` of each level with power
 recovery at commit f1d47e3, whose views and record rows are those of commit
 df78240, unless a row names another run. Rows that name run 23 are release
-1.2's (runs/r09_eco_base.rst) and did not change. The sign-off command gave **SIGNOFF PASS** with 14 of 14 faults, the
+1.2's (runs/r09_eco_base.rst) and did not change. Run 31, the clean
+rebuild of release 1.3 with the release bars, repeated every figure of run 29.
+The sign-off command gave **SIGNOFF PASS** with 14 of 14 faults, the
 committed views equal to the rebuilt ones and the pins, pin order and outline
 equal to release 1.1's, and every own check passed, so the block is
 **signed off** at the limits of the specification. Release 1.1's figures of
@@ -99,10 +101,6 @@ Closed:
 
 Open:
 
-- The clean `make signoff SIGNOFF_FLAGS=--release` of release 1.3, with the
-  drill on its build, is not yet recorded here. Run 29 passed with the power
-  goals, faults (14 and 16), rebuilt and frozen checks, and wrote the record
-  rows that the release bars compare.
 - Macro timing, power and IR drop rest on the macros' typical-only views and
   are estimates.
 - Three mutants survive because they cannot change any output;
@@ -127,8 +125,8 @@ runs/r08_derivative_closure.rst.
 Figures below come from run 29, the derivative's
 `make signoff-level SIGNOFF_FLAGS=--record` with power recovery at commit
 f1d47e3, unless a row names another run; rows that name run 23 are release
-1.2's and did not change. The sign-off
-command gave **SIGNOFF PASS** with the die-area goal of the frozen outline,
+1.2's and did not change. Run 31 repeated every figure of run 29. The
+sign-off command gave **SIGNOFF PASS** with the die-area goal of the frozen outline,
 16 of 16 planted faults caught, the committed views equal to the rebuilt ones
 and the pins, pin order and outline equal to release 1.1's, and every own
 check passed, so the derivative is **signed off**. Release 1.1's figures are
@@ -169,9 +167,43 @@ Three mutants survive in its draw, each argued in runs/ to change no output.
 
 Version 1.3 releases both levels with power recovery as a step of the
 layout, at the locked power goals of 39.5 mW for the block and 54.1 mW for
-the derivative. It is the commit that adds this section, whose RTL,
-testbench, pins, pin order, outline, macro placement, grid and spare
-islands' plan are those of release 1.2. Nothing stands in signoff/pending.
+the derivative. It is commit 62f5a64, whose RTL, testbench, pins, pin
+order, outline, macro placement, grid and spare islands' plan are those of
+release 1.2. The later commits add only run records and documents. Nothing
+stands in signoff/pending.
+
+Run 31 is one `make signoff SIGNOFF_FLAGS=--release` of commit 62f5a64 on a
+clean checkout with an empty build folder and the locked limits beside it,
+followed by `make drill` on its build. In 93 minutes on 15 cores, the first
+17 shared with a CI run, it rebuilt both levels to GDS, wrote their views and
+ran the release bars with nothing open, and every own check passed:
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       14 of 14 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker: 32 passed; not applicable: antenna, levels
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       16 of 16 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker_x4: 32 passed; not applicable: antenna, levels
+
+Its figures equal those of run 29, which the tables above give, to the last
+digit of runs/signoff.csv, and the GDS, abstracts, timing models, netlists
+and parasitics of both levels have run 29's checksums (integration notes,
+section 13). The drill on its build gave:
+
+    17 of 54668 nets differ, 0 of 662 clock nets
+    PASS  frozen       4 of 4 items passed
+    PASS  record       16 of 16 items passed
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=17
+    SIGNOFF PASS cd_tracker_drill: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    gatesim failed as expected: final/test=workload: ... BENCH FAIL [ring, clk_ring cycle 183]
+      frame for register 0x11 beat 3: expected answer 03 (mask 03), got valid 1 data 01
+
+with the power, setup and hold of run 30, and the changed bench fails on the
+base layout, as it must.
 
 The layout now recovers power in a step of its own, after the clock tree and
 again on extracted wires after routing (design specification, section 16),
