@@ -16,15 +16,24 @@ SHELL        := /bin/bash
 # Levels
 # ----------------------------------------------------------------------------
 
-# Two sizes of one RTL: the block cd_tracker with two butterflies, and the
-# derivative cd_tracker_x4 with four. Both lay out the module cd_tracker,
-# and each level builds into a folder of its own under build/.
-LEVELS       := cd_tracker cd_tracker_x4
+# Two sizes of one RTL, the block cd_tracker with two butterflies and the
+# derivative cd_tracker_x4 with four, and the block's 1.25 GHz grade
+# cd_tracker_1g25. All lay out the module cd_tracker, and each level builds
+# into a folder of its own under build/. CI takes its own list.
+LEVELS       := cd_tracker cd_tracker_x4 cd_tracker_1g25
+CI_LEVELS    := cd_tracker cd_tracker_x4
+CI_GRADES    := cd_tracker_1g25
 LEVEL        ?= cd_tracker
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
 include levels/$(LEVEL).mk
+
+# Level values, with the released levels' defaults
+FAST_GRADE     ?= 0
+SDC_FUNC       ?= constraints/cd_tracker_func.sdc
+CORE_PERIOD_NS ?= 0.8888
+LEVEL_SETTINGS ?=
 
 DESIGN       := cd_tracker
 BUILD        := build/$(LEVEL)
@@ -36,7 +45,6 @@ BUILD        := build/$(LEVEL)
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_DEFINES  := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")).get("defines") or {}; \
                   print(" ".join(f"{k}={v}" for k, v in d.items()) if isinstance(d, dict) else " ".join(d))')
-SDC_FUNC     := constraints/cd_tracker_func.sdc
 SDC_SHIFT    := constraints/cd_tracker_shift.sdc
 SDC_COMMON   := constraints/cd_tracker_common.sdc
 SIGNOFF_HOME := $(patsubst %/bin/signoff,%,$(realpath $(shell command -v signoff)))
@@ -89,8 +97,8 @@ BENCH_JOBS     ?= 8
 SIGNOFF_JOBS   ?= 10
 SIGNOFF_FLAGS  ?=
 
-export FLOW_HOME PDK_ROOT PLATFORM_DIR DESIGN BUTTERFLIES
-export SYNTH_NETLIST SDC_FUNC SDC_SHIFT
+export FLOW_HOME PDK_ROOT PLATFORM_DIR DESIGN BUTTERFLIES FAST_GRADE
+export SYNTH_NETLIST SDC_FUNC SDC_SHIFT LEVEL_SETTINGS
 
 include tools/tools.mk
 include tools/sim.mk
@@ -98,7 +106,7 @@ include tools/sim.mk
 include flow/metal_eco.mk
 include tests/drill/drill.mk
 
-.PHONY: all synth bench early equivalence model-checks ci ci-level signoff signoff-level signoff-own-checks clean
+.PHONY: all synth bench early equivalence model-checks ci ci-level ci-grade signoff signoff-level signoff-own-checks clean
 
 all: synth
 
@@ -168,7 +176,8 @@ model-checks:
 # constraint, supply, floorplan, scan and equivalence checks
 ci: check-tools
 	$(MAKE) model-checks
-	$(foreach level,$(LEVELS),$(MAKE) ci-level LEVEL=$(level) &&) true
+	$(foreach level,$(CI_LEVELS),$(MAKE) ci-level LEVEL=$(level) &&) true
+	$(foreach level,$(CI_GRADES),$(MAKE) ci-grade LEVEL=$(level) &&) true
 
 ci-level:
 	$(MAKE) xcheck
@@ -183,6 +192,15 @@ ci-level:
 	$(MAKE) scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) equivalence
 	$(MAKE) clock-gating
+
+# A grade is held in CI to its bench with mutants and coverage, and to its
+# synthesis, whose netlist the early sign-off reads and the equivalence
+# proof compares with the RTL
+ci-grade:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) early EARLY_INPUT=$(SYNTH_NETLIST)
+	$(MAKE) equivalence EQUIV_NETLIST=$(SYNTH_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -221,7 +239,6 @@ signoff-own-checks:
 # Setup margins at SS and hold margins at FF by unit, read from the
 # sign-off command's slack tables of mode func
 SIGNOFF_TIMING := build/signoff/$(LEVEL)/timing/func
-CORE_PERIOD_NS := 0.8888
 
 .PHONY: margins
 margins:
@@ -230,6 +247,30 @@ margins:
 	    --period-ns $(CORE_PERIOD_NS) > $(BUILD)/reports/margins.txt.new
 	mv $(BUILD)/reports/margins.txt.new $(BUILD)/reports/margins.txt
 	cat $(BUILD)/reports/margins.txt
+
+# Release 1.3's block at this level's period: its synthesized netlist with
+# ideal clocks, and its routed database with the recovery step measured on
+# it. Each gives setup margins by class.
+PLAN_BASE ?= build/cd_tracker
+PLAN_DIR  := $(BUILD)/plan
+PLAN_ENV   = $(LAYOUT_ENV) LAYOUT_DIR=$(PLAN_DIR)
+
+.PHONY: timing-plan
+timing-plan:
+	@mkdir -p $(PLAN_DIR)
+	$(PLAN_ENV) PLAN_DIR=$(PLAN_DIR)/netlist PLAN_INPUT=netlist PLAN_NETLIST=$(PLAN_BASE)/synth/cd_tracker.v \
+	  $(OPENROAD_EXE) -exit -no_splash -log $(PLAN_DIR)/netlist.log scripts/timing_plan.tcl
+	$(PYTHON) scripts/margins_by_class.py --setup $(PLAN_DIR)/netlist/setup_before.tsv \
+	    --period-ns $(CORE_PERIOD_NS) > $(PLAN_DIR)/netlist_margins.txt
+	$(PLAN_ENV) PLAN_DIR=$(PLAN_DIR)/routed PLAN_INPUT=routed PLAN_DATABASE=$(PLAN_BASE)/layout/final.odb \
+	  PLAN_SPEF=$(PLAN_BASE)/layout/final.spef \
+	  $(OPENROAD_EXE) -exit -no_splash -log $(PLAN_DIR)/routed.log scripts/timing_plan.tcl
+	$(PYTHON) scripts/margins_by_class.py --setup $(PLAN_DIR)/routed/setup_before.tsv \
+	    --period-ns $(CORE_PERIOD_NS) > $(PLAN_DIR)/routed_margins.txt
+	$(PYTHON) scripts/margins_by_class.py --setup $(PLAN_DIR)/routed/setup_after.tsv \
+	    --period-ns $(CORE_PERIOD_NS) > $(PLAN_DIR)/recovered_margins.txt
+	head -n 20 $(PLAN_DIR)/netlist_margins.txt $(PLAN_DIR)/routed_margins.txt $(PLAN_DIR)/recovered_margins.txt
+	grep -h "timing plan\|power recovery" $(PLAN_DIR)/netlist.log $(PLAN_DIR)/routed.log
 
 # The sign-off's power by group, unit, flavour and clock gate
 POWER_SIGNOFF_DIR ?= build/signoff/$(LEVEL)

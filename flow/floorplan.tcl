@@ -62,6 +62,14 @@ foreach rows [list [expr {int(floor($ideal_rows))}] [expr {int(ceil($ideal_rows)
     set site_count $sites
   }
 }
+
+# A level that keeps another level's outline gives its die, and its rows
+# and sites follow from that
+if {[llength $fixed_die_size] == 2} {
+  lassign $fixed_die_size fixed_width fixed_height
+  set row_count  [expr {int(round(($fixed_height - 2.0 * $core_margin) / $row_height))}]
+  set site_count [expr {int(round(($fixed_width - 2.0 * $core_margin) / $site_width))}]
+}
 set core_height [expr {$row_count * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $core_margin}]
 set core_width  [expr {$site_count * $site_width}]

@@ -21,7 +21,7 @@ PICTURE_PYTHON    ?= $(GDS_PYTHON)
 
 LAYOUT_ENV := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) \
               SYNTH_NETLIST=$(SYNTH_NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
-              LAYOUT_TOOL_HOOKS=$(LAYOUT_TOOL_HOOKS)
+              LAYOUT_TOOL_HOOKS=$(LAYOUT_TOOL_HOOKS) LEVEL_SETTINGS=$(LEVEL_SETTINGS)
 
 # One stage: the script of that name, its log, and the database it saves.
 define layout_stage
@@ -48,7 +48,7 @@ endef
 
 $(eval $(call layout_stamp,netlist,$(SYNTH_NETLIST)))
 $(eval $(call layout_stamp,constraints,$(LAYOUT_SDC_FILES)))
-$(eval $(call layout_stamp,settings,flow/settings.tcl flow/common.tcl))
+$(eval $(call layout_stamp,settings,flow/settings.tcl flow/common.tcl $(LEVEL_SETTINGS)))
 $(eval $(call layout_stamp,floorplan,flow/floorplan.tcl))
 $(eval $(call layout_stamp,pins,flow/pins.tcl flow/south_pins.txt flow/west_pins.txt))
 $(eval $(call layout_stamp,macros,flow/macros.tcl))

@@ -15,7 +15,7 @@ ECO_FINAL := $(addprefix $(ECO_DIR)/,final.odb final.def final.v final.spef repo
 
 # A failed stage leaves no final view behind
 $(ECO_FINAL) &: $(ECO_BASE_DIR)/final.odb $(ECO_CHANGES) flow/metal_eco.tcl flow/metal_eco_route.tcl \
-                scripts/eco_def.py flow/settings.tcl flow/common.tcl flow/corners.tcl
+                scripts/eco_def.py flow/settings.tcl flow/common.tcl flow/corners.tcl $(LEVEL_SETTINGS)
 	@test -n "$(ECO_CHANGES)" || { echo "ECO_CHANGES must name the change list"; exit 1; }
 	@rm -f $(ECO_FINAL)
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports

@@ -51,6 +51,10 @@ set target_utilization 0.46
 set aspect_ratio       1.6
 set core_margin        1.08
 
+# Width and height of a die kept from another level, or empty for a die
+# sized from the synthesized area
+set fixed_die_size     {}
+
 # ============================================================================
 # Pins
 # ============================================================================
@@ -255,3 +259,12 @@ set filler_masters     {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75
                         FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules   $platform_dir/rcx_patterns.rules
 
+
+# ============================================================================
+# Level
+# ============================================================================
+
+# A level's own values replace those above. Its make include names the file.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}

@@ -9,8 +9,15 @@
 `define CD_TRACKER_BUTTERFLIES 2
 `endif
 
+// Pipeline of the 1.25 GHz grade, 0 unless its build defines
+// CD_TRACKER_FAST_GRADE as 1
+`ifndef CD_TRACKER_FAST_GRADE
+`define CD_TRACKER_FAST_GRADE 0
+`endif
+
 module cd_tracker #(
-    parameter int BUTTERFLIES = `CD_TRACKER_BUTTERFLIES
+    parameter int BUTTERFLIES = `CD_TRACKER_BUTTERFLIES,
+    parameter bit FAST_GRADE  = `CD_TRACKER_FAST_GRADE
 ) (
     input  logic         clk_core,
     input  logic         clk_ring,

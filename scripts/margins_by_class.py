@@ -171,16 +171,17 @@ def hold_report(rows, worst):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--setup", required=True, help="slack table of func at SS")
-    parser.add_argument("--hold", required=True, help="slack table of func at FF")
+    parser.add_argument("--hold", help="slack table of func at FF; without it, setup alone")
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--window-pct", type=float, default=5.0)
     parser.add_argument("--worst", type=int, default=10)
     arguments = parser.parse_args()
 
     setup_rows = [row for row in read_slacks(arguments.setup, "max") if row[3].endswith("setup")]
-    hold_rows = [row for row in read_slacks(arguments.hold, "min") if row[3].endswith("hold")]
     setup_report(setup_rows, arguments.period_ns, arguments.window_pct, arguments.worst)
-    hold_report(hold_rows, arguments.worst)
+    if arguments.hold:
+        hold_rows = [row for row in read_slacks(arguments.hold, "min") if row[3].endswith("hold")]
+        hold_report(hold_rows, arguments.worst)
 
 
 if __name__ == "__main__":
