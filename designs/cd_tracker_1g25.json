@@ -64,6 +64,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=workload_1g25",
       "+test=resets",
       "+test=history",
       "+test=window",

@@ -55,9 +55,9 @@ output_ns = [0.0, 4.5]
 # Power
 # ----------------------------------------------------------------------------
 
-# The activity comes from the grade's workload run
+# The activity comes from the grade's own workload run
 [power]
-workload = "test=workload"
+workload = "test=workload_1g25"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -117,3 +117,114 @@ from   = ["u_config_sync.holding", "u_status_sync.holding"]
 modes  = ["func"]
 reason = "snapshot and status words, held from the request until the acknowledge and loaded on the synchronized request"
 
+# ----------------------------------------------------------------------------
+# ECO room of the base layout
+# ----------------------------------------------------------------------------
+
+# Design specification, section 15.5, as for the block. The room stays out
+# of the included limits, which an ECO's configuration takes.
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.005
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# R1, the loop step without its gain 1/L
+[[fault]]
+name    = "loop_without_gain"
+patch   = "tests/faults/loop_without_gain.patch"
+command = "make model-checks"
+says    = "FAIL  settle L=8"
+
+# R2, tap_req sent before setting_ack
+[[fault]]
+name  = "request_before_ack"
+patch = "tests/faults/request_before_ack.patch"
+fails = "bench:run/test=protocol"
+
+# R3, drains between stages push the grade past its own cycle budget
+[[fault]]
+name  = "drain_between_stages"
+patch = "tests/faults/drain_between_stages.patch"
+fails = "bench:run/test=workload_1g25"
+
+# R4, the lookup without its first-order interpolation
+[[fault]]
+name    = "lookup_without_interpolation"
+patch   = "tests/faults/lookup_without_interpolation.patch"
+command = "make model-checks"
+says    = "FAIL  12-bit result error"
+
+# R5, a history entry subtracted before the fill count allows it
+[[fault]]
+name  = "subtract_before_full"
+patch = "tests/faults/subtract_before_full.patch"
+fails = "bench:run/test=history"
+
+# R6, the core reset leaves the setting at its reset value
+[[fault]]
+name  = "setting_not_restored"
+patch = "tests/faults/setting_not_restored.patch"
+fails = "bench:run/test=resets"
+
+# R7, clock gates not opened by the synchronous reset, in the bench
+[[fault]]
+name  = "gate_closed_in_reset"
+patch = "tests/faults/gate_closed_in_reset.patch"
+fails = "bench:run/test=resets"
+
+# R7, clock gates not opened by the synchronous reset, in four states
+[[fault]]
+name    = "gate_closed_in_reset_xcheck"
+patch   = "tests/faults/gate_closed_in_reset.patch"
+command = "make xcheck LEVEL=cd_tracker_1g25"
+says    = "four-state reset check: FAIL"
+
+# R8, a ring header taken without an idle beat before it
+[[fault]]
+name  = "header_without_idle"
+patch = "tests/faults/header_without_idle.patch"
+fails = "bench:run/test=resets"
+
+# S1, tap beats of an earlier request kept after a core reset
+[[fault]]
+name  = "beats_kept_after_reset"
+patch = "tests/faults/beats_kept_after_reset.patch"
+fails = "bench:run/test=resets"
+
+# S2, status holding registers that follow their source in a core reset
+[[fault]]
+name  = "holding_loaded_in_reset"
+patch = "tests/faults/holding_loaded_in_reset.patch"
+fails = "bench:run/test=resets"
+
+# S3, the setting accumulator without fraction bits
+[[fault]]
+name    = "setting_without_fraction"
+patch   = "tests/faults/setting_without_fraction.patch"
+command = "make model-checks"
+says    = "FAIL  small error"
+
+# S4, setting_ack not ignored after a core reset
+[[fault]]
+name  = "ack_not_ignored_after_reset"
+patch = "tests/faults/ack_not_ignored_after_reset.patch"
+fails = "bench:run/test=resets"
+
+# S4, the table written inside the window after a core reset
+[[fault]]
+name  = "table_inside_reset_window"
+patch = "tests/faults/table_inside_reset_window.patch"
+fails = "bench:run/test=resets"
+
+# G5, the grade's design description without its pipeline define
+[[fault]]
+name  = "fast_grade_define_missing"
+patch = "tests/faults/fast_grade_define_missing.patch"
+fails = "rtl:registers"

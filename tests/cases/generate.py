@@ -669,6 +669,15 @@ def run_workload_x4(pool):
     return run_workload(pool, "workload_x4", 5032)
 
 
+# The same script held to the 1.25 GHz grade's budget, the block's 9,640 + R
+# + W cycles with the cycles that the grade's pipeline adds
+GRADE_ADDED_CYCLES = 0
+
+
+def run_workload_1g25(pool):
+    return run_workload(pool, "workload_1g25", 9640 + GRADE_ADDED_CYCLES)
+
+
 def run_resets(pool):
     run = Run("resets", pool, 12)
     standard_start(run, 5, averaging=3, offset=64, step_limit=256, radius=3200, overlap=64,
@@ -1104,7 +1113,7 @@ def main():
     pool = make_pool()
     write_taps(os.path.join(HERE, "pool_taps.hex"), pool)
     write_lookup_files(HERE)
-    builders = [run_workload, run_workload_x4, run_resets, run_history, run_window, run_loop, run_protocol,
+    builders = [run_workload, run_workload_x4, run_workload_1g25, run_resets, run_history, run_window, run_loop, run_protocol,
                 run_extremes]
     for builder in builders:
         run = builder(pool)
