@@ -508,7 +508,9 @@ module cd_tracker #(
     // Coefficients
     // ------------------------------------------------------------------------
 
-    chirp_accumulator u_chirp_accumulator (
+    chirp_accumulator #(
+        .FAST_GRADE  (FAST_GRADE)
+    ) u_chirp_accumulator (
         .clk         (clk_core),
         .reset       (core_reset),
         .test_enable (scan_en),
