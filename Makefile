@@ -30,7 +30,6 @@ endif
 include levels/$(LEVEL).mk
 
 # Level values, with the released levels' defaults
-FAST_GRADE     ?= 0
 SDC_FUNC       ?= constraints/cd_tracker_func.sdc
 CORE_PERIOD_NS ?= 0.8888
 LEVEL_SETTINGS ?=
@@ -97,7 +96,7 @@ BENCH_JOBS     ?= 8
 SIGNOFF_JOBS   ?= 10
 SIGNOFF_FLAGS  ?=
 
-export FLOW_HOME PDK_ROOT PLATFORM_DIR DESIGN BUTTERFLIES FAST_GRADE
+export FLOW_HOME PDK_ROOT PLATFORM_DIR DESIGN BUTTERFLIES
 export SYNTH_NETLIST SDC_FUNC SDC_SHIFT LEVEL_SETTINGS
 
 include tools/tools.mk

@@ -22,9 +22,6 @@
     "rtl/cd_tracker.sv"
   ],
   "inc": [],
-  "defines": {
-    "CD_TRACKER_FAST_GRADE": "1"
-  },
   "clocks": [
     {
       "port": "clk_core",

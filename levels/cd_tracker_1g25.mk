@@ -2,10 +2,8 @@
 # cd_tracker_1g25.mk : the block's 1.25 GHz speed grade
 # ----------------------------------------------------------------------------
 
-# The design description defines CD_TRACKER_FAST_GRADE for every reader of
-# the RTL, which sets the grade's pipeline
+# The block's RTL and size, synthesized and laid out at 800 ps
 BUTTERFLIES    := 2
-FAST_GRADE     := 1
 DESIGN_JSON    := designs/cd_tracker_1g25.json
 DOC_PICTURE    := doc/layout_1g25.png
 HANDOFF_NAME   := cd_tracker_1g25

@@ -9,15 +9,8 @@
 `define CD_TRACKER_BUTTERFLIES 2
 `endif
 
-// Pipeline of the 1.25 GHz grade, 0 unless its build defines
-// CD_TRACKER_FAST_GRADE as 1
-`ifndef CD_TRACKER_FAST_GRADE
-`define CD_TRACKER_FAST_GRADE 0
-`endif
-
 module cd_tracker #(
-    parameter int BUTTERFLIES = `CD_TRACKER_BUTTERFLIES,
-    parameter bit FAST_GRADE  = `CD_TRACKER_FAST_GRADE
+    parameter int BUTTERFLIES = `CD_TRACKER_BUTTERFLIES
 ) (
     input  logic         clk_core,
     input  logic         clk_ring,
@@ -508,9 +501,7 @@ module cd_tracker #(
     // Coefficients
     // ------------------------------------------------------------------------
 
-    chirp_accumulator #(
-        .FAST_GRADE  (FAST_GRADE)
-    ) u_chirp_accumulator (
+    chirp_accumulator u_chirp_accumulator (
         .clk         (clk_core),
         .reset       (core_reset),
         .test_enable (scan_en),

@@ -2,9 +2,7 @@
 // chirp_accumulator.sv : quadratic phase accumulators for chirps and table
 // ----------------------------------------------------------------------------
 
-module chirp_accumulator #(
-    parameter bit FAST_GRADE = 1'b0
-) (
+module chirp_accumulator (
     input  logic                clk,
     input  logic                reset,
     input  logic                test_enable,
@@ -80,36 +78,7 @@ module chirp_accumulator #(
     // The table offset drops by 1024 from t = 128 on, which takes -2048 W j
     // once in lane j and -8192 W once in every difference
     assign boundary = table_held & (index == 8'd127);
-
-    // The grade takes the boundary's second difference and lane 3's jump
-    // into registers at start, so that a step adds no shifted or tripled
-    // weight through a select
-    logic [27:0] boundary_difference;
-    logic [27:0] triple_jump;
-
-    if (FAST_GRADE) begin : g_held_multiples
-        logic [27:0] boundary_difference_next;
-        logic [27:0] triple_jump_next;
-        logic [27:5] boundary_difference_held;
-        logic [27:11] triple_jump_held;
-
-        assign boundary_difference_next = (start_weight << 5) - (start_weight << 13);
-        assign triple_jump_next = 28'((start_weight << 11) * 28'd3);
-
-        always_ff @(posedge value_clk) begin
-            boundary_difference_held <= boundary_difference_next[27:5];
-            triple_jump_held <= triple_jump_next[27:11];
-        end
-
-        assign boundary_difference = {boundary_difference_held, 5'd0};
-        assign triple_jump = {triple_jump_held, 11'd0};
-        assign second_difference = boundary ? boundary_difference : weight << 5;
-    end
-    else begin : g_shifted_multiples
-        assign boundary_difference = '0;
-        assign triple_jump = '0;
-        assign second_difference = (weight << 5) - (boundary ? weight << 13 : 28'd0);
-    end
+    assign second_difference = (weight << 5) - (boundary ? weight << 13 : 28'd0);
 
     always_ff @(posedge lower_clk) begin
         if (start) begin
@@ -139,15 +108,7 @@ module chirp_accumulator #(
 
         assign lower_start = 28'(start_weight * 28'(j * j));
         assign difference_start = 28'(start_weight * 28'(8 * j + 16));
-        if (FAST_GRADE) begin : g_held_jump
-            logic [27:0] lane_jump;
-
-            assign lane_jump = (j == 3) ? triple_jump : 28'((weight << 11) * 28'(j));
-            assign jump = boundary ? lane_jump : 28'd0;
-        end
-        else begin : g_shifted_jump
-            assign jump = boundary ? 28'((weight << 11) * 28'(j)) : 28'd0;
-        end
+        assign jump = boundary ? 28'((weight << 11) * 28'(j)) : 28'd0;
 
         always_ff @(posedge lower_clk) begin
             if (start) begin

@@ -118,6 +118,22 @@ modes  = ["func"]
 reason = "snapshot and status words, held from the request until the acknowledge and loaded on the synchronized request"
 
 # ----------------------------------------------------------------------------
+# Pins and outline of the block
+# ----------------------------------------------------------------------------
+
+# The grade's synthesized netlist fits the block's core within the floorplan
+# window, so it keeps the block's die, rows and pins (design specification,
+# section 17.4), frozen with the grade's RTL
+[frozen]
+start  = "signoff/release_1.1/cd_tracker.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the grade keeps the block's die, rows and pins, so a top takes either grade without a change"
+
+[[goal]]
+figure = "die_area_um2"
+max    = 19132
+
+# ----------------------------------------------------------------------------
 # ECO room of the base layout
 # ----------------------------------------------------------------------------
 
@@ -222,9 +238,3 @@ fails = "bench:run/test=resets"
 name  = "table_inside_reset_window"
 patch = "tests/faults/table_inside_reset_window.patch"
 fails = "bench:run/test=resets"
-
-# G5, the grade's design description without its pipeline define
-[[fault]]
-name  = "fast_grade_define_missing"
-patch = "tests/faults/fast_grade_define_missing.patch"
-fails = "rtl:registers"
