@@ -6,7 +6,6 @@
 set top         $::env(DESIGN_TOP)
 set rtl_files   $::env(RTL_FILES)
 set butterflies $::env(BUTTERFLIES)
-set fast_grade  $::env(FAST_GRADE)
 set sdc_file    $::env(SDC_FUNC)
 set sdc_dir     $::env(SDC_HELPER_DIR)
 set out_dir     $::env(SYNTH_DIR)
@@ -61,13 +60,12 @@ set_design_rules -same_polarity -keep_macros
 # Units stay as modules until the end, so cells carry their instance path
 set_keep_hierarchy -all -across
 
-# The derivative's size and the grade's pipeline come as defines as well as
-# parameters
+# The derivative's size comes as a define as well as the parameter
 set defines {}
 foreach define $::env(RTL_DEFINES) {
     lappend defines -define $define
 }
-read_rtl -top $top {*}$defines -parameter BUTTERFLIES=$butterflies -parameter FAST_GRADE=$fast_grade $rtl_files
+read_rtl -top $top {*}$defines -parameter BUTTERFLIES=$butterflies $rtl_files
 read_sdc -read_dir $sdc_dir $sdc_file
 
 # Clock gates of the wrapper stay, whatever their enable. The query warns

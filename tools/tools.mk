@@ -34,11 +34,10 @@ SYNTH_SLVT_PRICE ?= 0.2
 # Netlist, stages, reports and cell counts into $(SYNTH_DIR)
 define run_synthesis
 	@mkdir -p $(SYNTH_DIR)
-	@echo "synthesis: $(DESIGN), BUTTERFLIES=$(BUTTERFLIES), FAST_GRADE=$(FAST_GRADE), log in $(SYNTH_DIR)/synth.log"
+	@echo "synthesis: $(DESIGN), BUTTERFLIES=$(BUTTERFLIES), log in $(SYNTH_DIR)/synth.log"
 	@env DESIGN_TOP=$(DESIGN) \
 	    RTL_FILES="$(RTL_FILES)" \
 	    BUTTERFLIES=$(BUTTERFLIES) \
-	    FAST_GRADE=$(FAST_GRADE) \
 	    RTL_DEFINES="$(RTL_DEFINES)" \
 	    SDC_FUNC=$(SDC_FUNC) \
 	    SDC_HELPER_DIR=$(SIGNOFF_HOME) \
