@@ -106,11 +106,28 @@ foreach band [split_even [lsort -integer -index 3 $flops] $scan_chain_count] {
   }
   set chain {}
   foreach clock [concat [lrange $clock_order 1 end] [list $main_clock]] {
+    set group {}
     foreach flop [concat {*}$stripes] {
       if {[lindex $flop 1] eq $clock} {
-        lappend chain $flop
+        lappend group $flop
       }
     }
+
+    # The last flop of a clock ahead of the main one drives a lockup latch.
+    # A synchronizer's first stage there would feed more than its second
+    # stage in func mode, so the nearest other flop moves to the end.
+    if {$clock ne $main_clock && [llength $group] > 0} {
+      for {set last [expr {[llength $group] - 1}]} {$last >= 0} {incr last -1} {
+        if {![string match $sync_first_stage [[lindex $group $last 0] getName]]} {
+          break
+        }
+      }
+      if {$last < 0} {
+        error "every flop of $clock in chain [llength $chains] is a synchronizer's first stage"
+      }
+      set group [concat [lreplace $group $last $last] [list [lindex $group $last]]]
+    }
+    lappend chain {*}$group
   }
 
   # The last flop drives scan_out in func mode as well. It must not be the

@@ -14,8 +14,9 @@ file mkdir $plan_dir
 # Design
 # ============================================================================
 
-# A synthesized netlist is timed with ideal clocks and no wires, and a routed
-# database with its tree and its extracted parasitics
+# A synthesized netlist is timed with ideal clocks and no wires, a placed
+# database with ideal clocks and wires estimated from placement, and a
+# routed database with its tree and its extracted parasitics
 read_corner_libraries
 if {$plan_input eq "netlist"} {
   read_lef $tech_lef
@@ -24,20 +25,24 @@ if {$plan_input eq "netlist"} {
   }
   read_verilog $::env(PLAN_NETLIST)
   link_design $design_name
+} elseif {$plan_input eq "placed"} {
+  read_db $::env(PLAN_DATABASE)
 } elseif {$plan_input eq "routed"} {
   read_db $::env(PLAN_DATABASE)
   set ::clock_tree_built 1
 } else {
-  error "PLAN_INPUT must be netlist or routed, not $plan_input"
+  error "PLAN_INPUT must be netlist, placed or routed, not $plan_input"
 }
 # A netlist has no tracks for the routing layers that the usual setup sets
-if {$plan_input eq "routed"} {
-  read_timing_setup
-} else {
+if {$plan_input eq "netlist"} {
   read_sdc $sdc_func
+} else {
+  read_timing_setup
 }
 read_mode_constraints
-if {$plan_input eq "routed"} {
+if {$plan_input eq "placed"} {
+  estimate_parasitics -placement
+} elseif {$plan_input eq "routed"} {
   read_spef $::env(PLAN_SPEF)
 }
 
