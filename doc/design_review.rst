@@ -490,3 +490,64 @@ P5    Minor     A setup floor of 15 ps came from no         Section 15.5 derives
                 of slack.                                   that a change finds its setup on the
                                                             paths it touches.
 ====  ========  ==========================================  ==========================================  ==================================
+
+9 Review of the speed grade
+===========================
+
+The plan for the 1.25 GHz grade cd_tracker_1g25 was reviewed once against
+the requirements, release 1.3's flow, constraints, bench data and records,
+and the draft limits, for failures in ordinary operation, at limits and mode
+changes, and against the budgets. The figures that it quoted were read again
+from their files and held. Each finding below is covered by the check or run
+in its row. Findings G4 and G5 concern RTL stages that the grade did not
+need (specification section 17.4), and their rows say how they stand.
+
+====  ========  ==========================================  ==========================================  ==================================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==================================
+G1    Serious   The block's outline holds only about        The fix table carries each fix's area,      The floorplan check on the grade
+                167 um2 more at synthesis. With the die     and the trial synthesis decides the         (run 36, 46.43%) and the outline
+                pinned, a grade with pipeline registers     outline. The grade synthesized at 800 ps    decision's figures in
+                fails the floorplan window at 8,705 um2,    adds 61.3 um2 and takes 46.43% of the       specification section 17.5.
+                and with the die sized from its area it     block's core, so it keeps the block's die
+                fails the frozen outline.                   and pins. The die-area goal is in the
+                                                            grade's own configuration.
+
+G2    Serious   The workload run allows 21 cycles above     The grade's added cycles go into its own    The grade's workload run (9,907
+                the block's 9,907, not 11,000. A fix that   budget, held by its own workload run        cycles, runs 35 and 36) and
+                adds 32 cycles fails the bench, and a       (test=workload_1g25), and fault R3 is       fault R3 failing that run
+                bound of 11,000 lets fault R3 (about 350    pointed at that run. The grade adds no      (runs 35 and 36).
+                cycles) pass.                               cycle, so its budget is the block's.
+
+G3    Serious   A power goal that assumes recovery at       The locked figure is a ceiling of           The sign-off's power goal on the
+                800 ps takes back all that it did at        46.0 mW. Recovery was measured at 800 ps    grade (run 36) and the recovery
+                888.8 ps is unfounded, and each added       on release 1.3's routed database before     measurement on release 1.3's
+                register costs power.                       any change (1 threshold step, 997           database (run 33).
+                                                            downsizes), and the grade's own layout
+                                                            recovers after its tree.
+
+G4    Serious   The pass's one free cycle cannot go to      The free cycle, if used, goes to sums and   Section 17.6's pass, the grade's
+                the multipliers, which the requirements     scaling. The grade closes the multipliers   bench (9,907 cycles), and the
+                hold to two stages.                         and the sums by synthesis and sizing, so    multipliers' class slack at
+                                                            the free cycle is not used and the          sign-off (run 36).
+                                                            multiplies stay in two stages.
+
+G5    Serious   A parameter alone would verify one          A grade pipeline must come by a define      The equivalence proof of the
+                pipeline and synthesize another.            that sets a parameter's default. The        grade's netlist in CI and in
+                                                            grade has no pipeline of its own (its RTL   the sign-off (run 36). The fault
+                                                            is the block's), so there is no define      planting a description without
+                                                            and every reader takes the same RTL.        its define was run with the
+                                                                                                        chirp restructure (run 35) and
+                                                                                                        went with it.
+
+G6    Serious   The shared Makefile and settings hold one   Period, functional constraints, margins'    The rebuilds of both released
+                period and one set of margins, so the       period and layout settings are level        levels with every checksum of
+                grade would be laid out at 888.8 ps, or a   values with today's defaults, and each      integration notes section 13
+                margin changed for it would lay out both    level's settings are stamped in its own     (runs 32 and 37).
+                released levels again.                      build folder.
+
+G7    Minor     A third level in CI would run about 24      CI's level list is its own. The grade       CI's wall time on landing, in
+                minutes.                                    runs its bench with mutants and coverage,   runs/ (run 38).
+                                                            its synthesis, the early sign-off on its
+                                                            netlist and the equivalence proof.
+====  ========  ==========================================  ==========================================  ==================================

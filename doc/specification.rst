@@ -40,6 +40,9 @@ is the default of BUTTERFLIES, which the define ``CD_TRACKER_BUTTERFLIES``
 sets and which stays 2 when the define is not set. The block's synthesized
 netlist is the same, byte for byte, before and after that change.
 
+The 1.25 GHz grade of section 17 is this RTL as it stands, synthesized and
+laid out at 800 ps in the same outline.
+
 2 Units and data flow
 =====================
 
@@ -913,3 +916,219 @@ that need it, within the cap of 25% of cells. The clock tree and the clock
 gates stay in LVT, because a slower tree would move insertion delay and
 skew, which the room of section 15.5 holds. Spare cells keep the flavour of
 their island's mix.
+
+17 Speed grade cd_tracker_1g25
+==============================
+
+17.1 Scope
+----------
+
+``cd_tracker_1g25`` is the block at 1.25 GHz (800.0 ps), for the chip's
+faster bin. It has the block's function, ports, south pin order, edges and
+outline, so that the top takes either grade without a change. It is a third
+level of this repository, with its own make include, design description,
+functional constraints, layout settings, sign-off configuration and build
+folder. The cell inside stays ``cd_tracker``, and the hand-off files carry
+the level's name. A chip holds one of the three levels.
+
+The grade is the block's RTL with two butterflies, synthesized and laid out
+at 800 ps. Section 17.4 gives the measurements behind that choice. The
+table below gives what changes against the block.
+
+=========================== ======================= =========================
+Item                        cd_tracker              cd_tracker_1g25
+=========================== ======================= =========================
+clk_core period             888.8 ps                800.0 ps
+Macro power added at sign-  2.0 and 0.4 mW          2.222 and 0.444 mW
+off, bank and history
+Power goal                  39.5 mW                 at most 46.0 mW
+Cell ceiling                98,000                  106,000
+Functional constraints      cd_tracker_func.sdc     cd_tracker_1g25_func.sdc
+Layout settings             settings.tcl            settings.tcl, then
+                                                    settings_1g25.tcl
+=========================== ======================= =========================
+
+The ports and their budgets in picoseconds, the ring clock, scan shift at
+100 MHz, the uncertainty and derates, the cycle budget, twelve scan chains,
+clock gating, the SLVT limit of 25%, the layers, the grid and the static
+IR-drop limit of 3% per rail stay as in the block.
+
+17.2 Level values
+-----------------
+
+The functional constraints, the period of the margins report and the
+layout's own settings are values that a level's make include sets. Their
+defaults are those of the block and the derivative. A level's settings file
+is read after the common settings and stamped with them in that level's own
+build folder, so a change made for the grade lays out neither released
+level again. Both released levels were rebuilt with these values in place,
+and every checksum of integration notes section 13 came out the same (runs
+32 and 37 in runs/).
+
+17.3 Timing budget per pipeline stage
+-------------------------------------
+
+Each register-to-register stage has the budget below at SS, as section 13.1
+gives it for the block.
+
+======================================== =========
+Item                                     ps
+======================================== =========
+Clock period                             800.0
+Setup uncertainty                        -27
+Flop clock-to-output and setup (SDFH)    -100
+Late derate on the data path (5%)        -32
+Logic and wire per stage                 about 640
+======================================== =========
+
+A bank read takes 240 ps with its derate, which leaves about 400 ps for the
+wire from the bank to its read register in the channel. The network's read
+and write selects each keep a whole stage.
+
+17.4 Margins at 800 ps and fixes
+--------------------------------
+
+Release 1.3's block was timed at 800 ps before any change (run 33 in
+runs/). Its synthesized netlist, which synthesis had sized for 888.8 ps, was
+timed with ideal clocks and no wires. Its routed database was timed with its
+tree and extracted wires, and then the recovery step of section 16.2 was run
+on it with the flow's margins. The table below gives the worst setup slack of
+each class that fails at 800 ps.
+
+=============================== ============ ============
+Class                           Netlist      Routed
+=============================== ============ ============
+Chirp accumulator               -55.2 ps     -74.8 ps
+Coefficient lookup              -50.3 ps     -75.5 ps
+Cost lanes                      -30.6 ps     -75.3 ps
+Loop filter and history         -16.6 ps     -74.2 ps
+Butterfly sums and scaling      -1.1 ps      -73.7 ps
+Multipliers                     +19.3 ps     -75.6 ps
+Sequencer and network control   +40.7 ps     -73.8 ps
+Network, butterflies to banks   +399.5 ps    -63.7 ps
+Macro paths                     +195.3 ps    -53.7 ps
+Tap ingest, coefficient port    +177.8 ps    -52.7 ps
+Bank registers                  +364.3 ps    -43.9 ps
+Network, banks to butterflies   +338.9 ps    -4.0 ps
+=============================== ============ ============
+
+The routed classes lie within 12 ps of each other because release 1.3's
+recovery step had spent every path's slack down to its 15 ps margin at
+888.8 ps. At 800 ps the step found 23,417 candidates but made 1 threshold
+step and 997 downsizes, all on paths outside the failing classes, and the
+worst slack went from -75.6 ps to -76.4 ps. The routed figures therefore
+measure the recovered sizing and say little about the logic, and the netlist
+figures rank the classes.
+
+The grade's own synthesis at 800 ps then met the period by the synthesis
+estimate of the layout, with 43,363 cells and 6,177.3 um2 of standard
+cells, 61.3 um2 (1.0%) above the block's. Laid out in the block's outline
+(run 34), its placement missed the period by 8.5 ps at most on the placement
+estimates, with scan flops, clock gates, derates and uncertainty in, well
+within the 40 ps (5% of the period) at which RTL work would stop. The
+classes that fail the netlist at 800 ps therefore close by the synthesis at
+800 ps and the flow's sizing. Each row of the fix table below gives the
+class's slack at placement and at sign-off, and its synthesized area against
+the block's. No fix adds a cycle.
+
+=============================== ======================== ========== ========== ==========
+Class                           Fix                      Placed     Signed off Area
+=============================== ======================== ========== ========== ==========
+Chirp accumulator               Synthesis at 800 ps and  -5.6 ps    +19.0 ps   +15.9 um2
+                                sizing
+Coefficient lookup              As above                 -3.2 ps    +19.1 ps   +33.3 um2
+Cost lanes                      As above                 -8.5 ps    +18.2 ps   +12.3 um2
+Loop filter and history         As above                 +17.3 ps   +19.9 ps   +6.9 um2
+Butterfly sums and scaling      As above                 +23.2 ps   +19.6 ps   +9.2 um2,
+                                                                               both
+Multipliers                     As above                 +20.7 ps   +19.5 ps   butterfly
+                                                                               rows
+Sequencer and network control   Sizing                   +73.5 ps   +18.3 ps   -1.5 um2
+Other failing routed classes    Sizing                   +139.8 ps  +22.7 ps   -14.7 um2
+                                                         and more   and more   (ingest)
+=============================== ======================== ========== ========== ==========
+
+The sign-off figures are those of run 36. The recovery step trades every
+class's spare slack for power down to its margin, so the classes end within
+2 ps of each other and the power of a fix is given by unit in the next table,
+against release 1.3's block at 888.8 ps (run 37's layout, the sign-off's
+power at SS on the workload). A unit's switching power alone would rise by
+the clock ratio, 11.1%.
+
+=============================== ========== ========== ========== ==========
+Unit (mW)                       Block      Block x    Grade      Fix
+                                888.8 ps   1.111      800 ps
+=============================== ========== ========== ========== ==========
+Chirp accumulator               0.058      0.064      0.064      0.000
+Coefficient generator           1.620      1.800      1.843      +0.043
+Cost lanes                      0.231      0.257      0.236      -0.021
+Loop filter                     0.038      0.042      0.042      0.000
+Butterflies                     3.332      3.702      3.799      +0.097
+Sequencer                       0.901      1.001      0.990      -0.011
+Clock tree                      2.104      2.338      2.302      -0.036
+Setup repair buffers            0.762      0.847      0.845      -0.002
+Hold buffers                    0.112      0.124      0.107      -0.017
+=============================== ========== ========== ========== ==========
+
+At sign-off the grade draws 43.61 mW against the 46.0 mW ceiling
+(section 17.7).
+
+A restructure of the hardest class was also tried (run 35). The chirp
+accumulator took the boundary's second difference and lane 3's tripled jump
+into 40 registers at start, which removes a subtraction and a multiply by
+three from its accumulate paths. Its sign-off setup was +17.4 ps against the
+block RTL's +18.2 ps and its power 43.93 mW against 43.61 mW. The change to
+the synthesized netlist moved the placed slack of untouched classes by up to
+31 ps, more than the restructure could gain, so it was taken back. The
+grade therefore adds no register and no RTL, and it needs no define: the
+bench, coverage, mutants, the four-state check and the equivalence
+reference read the same RTL as synthesis.
+
+17.5 Outline
+------------
+
+The grade's synthesized cells and macros take 8,600.0 um2 of the block's
+core of 18,522.4 um2, 46.43%, within the floorplan check's window of 46 +/-
+1%. The grade therefore keeps the block's die of 174.96 um by 109.35 um,
+its rows, tracks and pins, and the south pin order of section 12.3. The
+layout settings of the grade name that die, and the grade's sign-off
+configuration freezes the pins, the pin order and the outline against
+release 1.1's DEF of the block, with a die-area goal of 19,132 um2. The top's
+slot does not grow. The outline was frozen with the grade's RTL, which is
+the block's.
+
+17.6 Pipeline and cycle budget
+------------------------------
+
+The butterfly pass keeps section 10.1's 9 cycles, and its free tenth cycle
+is not used. The multiplies stay in two stages (cycles 3 and 4), each cost
+accumulator's add and feedback close in one cycle, and the network keeps one
+register at each end. Section 10.2's latencies hold.
+
+The grade adds no cycle, so its budget is section 9's, 9,640 + R + W cycles
+and 9,928 at the latency maxima. The grade's own workload run
+(test=workload_1g25) holds the block's script to that budget, plus the
+cycles that a grade adds, which are none. The bench measured 9,907 cycles
+between successive requests. Fault R3, drains between stages, adds about 350
+cycles and fails that run.
+
+17.7 Power
+----------
+
+The specification's ceiling is 46.0 mW at SS on the workload, with the
+macros' added figures scaled by the clock ratio. The grade draws 43.61 mW
+(run 36 in runs/), of which 31.86 mW is in the macros with their added
+figures and 11.76 mW in the standard cells. Release 1.3's standard cells
+draw 10.56 mW at 888.8 ps, 11.73 mW scaled by the clock ratio, so the sizing
+for 800 ps costs about 0.02 mW beyond the clock ratio. The recovery step made
+15,018 threshold steps and 732 downsizes after the tree at 800 ps, against
+12,679 and 647 in the block at 888.8 ps (run 37), and the cells end 3.5%
+SLVT, 13.0% LVT and 83.5% RVT.
+
+17.8 Room for a change
+----------------------
+
+The grade keeps the room of section 15.5 after routing: setup and hold
+slack of at least 5 ps, held as goals in its own sign-off configuration, and
+a skew of at most 38 ps, held by the clock-target script. The flow's margins
+of section 16.3 are the block's, set in the grade's settings file.

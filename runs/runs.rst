@@ -51,6 +51,19 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
 30    f1d47e3  Drill ECO, recorded    +19.5     0         +10.5     -          0      7,298
 31    62f5a64  Both levels, released  +19.5,    0         +10.8,    4, 7       0      7,298,
                and the drill          +19.0               +12.7     tracks            9,798
+32    487a04e  Both levels rebuilt,   +19.5,    0         +10.8,    4, 7       0      7,298,
+               views written          +19.0               +12.7     tracks            9,798
+33    487a04e  Timing at 800 ps of    -55.2,    -1,570,   -         -          -      6,116,
+               release 1.3, netlist   -75.6     -85,197                               7,298
+               and routed
+34    8f168e2  Grade routed, power    +18.2     0         +12.8     2 tracks   -      7,374
+               and slack checks
+35    bd57c2e  Grade with held        +17.4     0         +12.0     3 tracks   0      7,408
+               multiples, sign-off
+36    2a14e71  Grade, whole sign-off, +18.2     0         +12.8     2 tracks   0      7,374
+               recorded
+37    2a14e71  Both levels rebuilt,   +19.5,    0         +10.8,    4, 7       0      7,298,
+               views written          +19.0               +12.7     tracks            9,798
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -100,3 +113,14 @@ at the sign-off's slew limit, and run 29 gives the block's figures first and
 the derivative's second. Run 31 is the clean rebuild of release 1.3
 (commit 62f5a64) with the release bars, followed by the drill on its build;
 its figures and checksums equal run 29's.
+
+Runs 32 to 38 make the 1.25 GHz grade cd_tracker_1g25 a third level and
+take it through its first full pass, and share one record. Runs 32 and 37
+rebuilt both released levels in the working folder and repeated their
+release 1.3 figures and checksums, so their slack, overflow and area are run
+29's. Run 33 timed release 1.3's synthesized netlist with ideal clocks and
+its routed database, both at 800 ps, on the flow's own timer, and its area
+is the block's synthesized and routed cell area. Runs 34 to 36 give the
+grade's sign-off figures at 800 ps. Run 34 ran only the sign-off's power and
+slack checks, and run 35 was laid out in a second working tree. Run 38 is CI
+and times nothing, and is left out of the table.

@@ -16,7 +16,7 @@ the butterflies, two per butterfly (2 x BUTTERFLIES, four in all), because the
 last inverse stage delivers two words per butterfly and cycle. The eight banks
 and the eight coefficient lookup lanes stay at full size.
 
-The repository holds two levels of the same RTL. `cd_tracker`, the block
+The repository holds three levels of the same RTL. `cd_tracker`, the block
 above, was signed off and released as version 1.0. `cd_tracker_x4`, the
 derivative with four butterflies and eight cost lanes held to 6,000 cycles
 per block in an outline of its own, is **signed off** too. Version 1.2
@@ -24,7 +24,10 @@ releases both levels with islands of spare cells for metal-only changes and
 a scripted metal-only ECO stage, proven on a drill change (section Release
 1.2 below). Version 1.3 releases both levels with power recovery as a step
 of the layout, at the power goals of the limits (section Release 1.3
-below). A chip holds one of the two sizes, since both lay out a cell named
+below). The third level, `cd_tracker_1g25`, is the block at 1.25 GHz for
+the chip's faster bin, in the block's outline. Its first full pass gave
+SIGNOFF PASS, and it is not yet released (section Speed grade cd_tracker_1g25
+below). A chip holds one of the three levels, since all lay out a cell named
 `cd_tracker`.
 
 ![Placed cells coloured by unit: the eight banks along the north edge with their registers below them, butterflies in the centre and east, tap ingest south of the bank channel, the coefficient generator across the south band, and the tap, coefficient and setting pins on the south edge](doc/layout.png)
@@ -162,6 +165,63 @@ Open for the derivative, as for the block: macro timing, power and IR drop
 rest on typical-only macro views and are estimates, the share of the IR-drop
 limit with the top is not agreed, and no top has been built with its views.
 Three mutants survive in its draw, each argued in runs/ to change no output.
+
+## Speed grade cd_tracker_1g25
+
+The grade is the block at 1.25 GHz (800.0 ps) for the chip's faster bin,
+with the block's function, ports, south pin order, edges and outline. It is
+built with `LEVEL=cd_tracker_1g25` on any target, into
+`build/cd_tracker_1g25`, and judged by `signoff/cd_tracker_1g25.toml` with its
+locked limits (design specification, section 17). Its run record is
+runs/r11_speed_grade.rst.
+
+![Placed cells of cd_tracker_1g25 coloured by unit, in the block's outline and pins: the banks along the north edge, butterflies in the centre and east, the coefficient generator across the south band](doc/layout_1g25.png)
+
+Release 1.3's block timed at 800 ps fails in every arithmetic class, by up to
+55.2 ps in its synthesized netlist (the chirp accumulator) and by about 75 ps
+on its routed layout, whose recovery had spent the slack. Synthesis at
+800 ps and the flow's sizing close every class without an RTL change, in
+61.3 um2 more than the block, so the grade is the block's RTL and keeps the
+block's die, rows and pins (46.43% of the core). A restructure of the chirp
+accumulator was tried and taken back, since it gained nothing. No cycle is
+added, and the grade's own workload run holds it to the block's budget.
+
+Figures below come from run 36, the grade's first full pass
+(`make signoff-level LEVEL=cd_tracker_1g25 SIGNOFF_FLAGS=--record`) at commit
+2a14e71, unless a row names another run. The sign-off command gave **SIGNOFF
+PASS** with 14 of 14 planted faults caught and the pins, pin order and
+outline equal to the block's release 1.1, and every own check passed. The
+grade is **not released**: its views are not committed, no second run has
+compared its record rows, and release 1.4 follows.
+
+    SIGNOFF PASS cd_tracker_1g25: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.25 GHz (800.0 ps) at SS | setup slack +18.2 ps (func, SS); ECO room of 5 ps held | 36 |
+| Hold, SS and FF | no negative slack | +12.8 ps (FF), +34.3 ps (SS); ECO room of 5 ps held | 36 |
+| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,404 ps (SS), hold +12.8 ps (FF) | 36 |
+| Port budgets | as the block, in ps | sdc, clocks and slack checks pass; port skew 12.2 ps | 36 |
+| Throughput | 11,000 cycles per block; the grade's own budget 9,640 + R + W | 9,907 cycles at the latency maxima (test=workload_1g25) | 36 |
+| Cells | at most 106,000 | 51,269 placed with 846 spares, 43,363 synthesized | 36 |
+| Spare cells | islands within reach of every logic cell | 47 islands of 18 cells, reach 22.2 um (bound 30 um) | 36 |
+| Scan | 12 chains within 5% | 12 chains of 615 or 616, spares outside, shift simulation passes | 36 |
+| Clock gating | throughout | 6,939 of 7,381 functional flops (94.0%) gated | 36 |
+| Outline | the block's, 46 +/- 1% | 174.96 x 109.35 um (19,131.9 um2), 46.43%; pins, pin order and outline equal to the block's release 1.1 | 36 |
+| Vt mix | SLVT at most 25% of cells | 3.5% SLVT, 13.0% LVT, 83.5% RVT | 36 |
+| Power | at most 46.0 mW at SS on the workload | 43.61 mW (31.86 mW in the macros with their added figures) | 36 |
+| Static IR drop | 3% per rail at SS | 1.72% (10.8 mV) | 36 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 29.0 / 243.2 ps (room 38 ps), clk_ring 5.4 / 153.5 ps | 36 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 36 |
+| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 planted faults caught | 36 |
+
+Both released levels were laid out again with the grade's level values in
+place, and every checksum of integration notes section 13 came out the same
+(runs 32 and 37).
+
+Open for the grade: it is not released, its macro timing, power and IR drop
+rest on typical-only macro views as the block's do, and its first full pass
+has not been repeated.
 
 ## Release 1.3
 
@@ -407,15 +467,21 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model checks and then, for each level, the testbench with
-coverage and mutants under the sign-off command, synthesis, the flow through placement, the placed-design
-checks, the early sign-off on the placed DEF, the floorplan and scan target
-check, the spare reach, the SLVT share, the equivalence proof of the placed netlist and the
-clock gating check of the placed netlist.
+It runs the model checks and then, for the block and the derivative, the
+testbench with coverage and mutants under the sign-off command, synthesis,
+the flow through placement, the placed-design checks, the early sign-off on
+the placed DEF, the floorplan and scan target check, the spare reach, the
+SLVT share, the equivalence proof of the placed netlist and the clock gating
+check of the placed netlist. For the grade it runs the testbench with
+coverage and mutants, synthesis, the early sign-off on the synthesized
+netlist and the equivalence proof of that netlist.
 
-Every target takes `LEVEL=cd_tracker` (the default) or
-`LEVEL=cd_tracker_x4`, and builds into `build/LEVEL`. `make ci` and
-`make signoff` run both levels in turn. Other targets: `make synth`,
+Every target takes `LEVEL=cd_tracker` (the default), `LEVEL=cd_tracker_x4`
+or `LEVEL=cd_tracker_1g25`, and builds into `build/LEVEL`. `make signoff`
+runs the three levels in turn, and `make ci` its own list. A level's make
+include (`levels/`) sets its functional constraints, its period and its
+layout settings file. `make timing-plan LEVEL=cd_tracker_1g25` times release
+1.3's block at the grade's period. Other targets: `make synth`,
 `make layout` (through placement), `make layout-routed` (to GDS),
 `make handoff` (the hand-off views of the level, read back and compared with
 flat timing), `make views` (the hand-off views, then the abstract and models
