@@ -939,8 +939,8 @@ table below gives what changes against the block.
 Item                        cd_tracker              cd_tracker_1g25
 =========================== ======================= =========================
 clk_core period             888.8 ps                800.0 ps
-Macro power added at sign-  2.0 and 0.4 mW          2.222 and 0.444 mW
-off, bank and history
+Added power, bank and       2.0 and 0.4 mW          2.222 and 0.444 mW
+history macro
 Power goal                  39.5 mW                 at most 46.0 mW
 Cell ceiling                98,000                  106,000
 Functional constraints      cd_tracker_func.sdc     cd_tracker_1g25_func.sdc

@@ -37,7 +37,8 @@ Run   Commit       Wall time  What it did
 37    2a14e71      16 and 27  Both released levels laid out again after the
                    min        scan stitch's change, one after the other
                               beside run 36, and their views written
-38    [C38]        [T38]      CI of the landing commit from a clean clone
+38    91a1cc6      18 min 56  ``.ci/run`` from a clean clone with an empty
+                   s          HOME and the locked limits beside it
 ===== ============ ========== ==================================================
 
 Runs 32 to 37 were made in the working folder, run 35 in a second working
@@ -221,7 +222,16 @@ routed timing and power of run 36 equal those of run 34.
 7 CI
 ====
 
-[CI]
+Run 38 ran ``.ci/run`` on a clean clone of commit 91a1cc6, which differs
+from the landing commit only in documents, with an empty HOME. It passed in
+18 minutes 56 seconds on 15 cores with nothing else running. The block and
+the derivative took about 14 minutes as before, and the grade's list (its
+bench with coverage and mutants, synthesis, the early sign-off on the
+synthesized netlist and the equivalence proof) about 5 minutes, so a third
+level on the released levels' list would have added about 8 minutes
+(review finding G7). Each of the three proofs ended::
+
+    Verdict: EQUIVALENT (exit 0)
 
 8 Not checked
 =============
