@@ -100,12 +100,23 @@ figure = "bench_block_cycles"
 max    = 11000
 
 # ---------------------------------------------------------------------------
+# Outline: the block's, frozen with its RTL (174.96 x 109.35 um), so that a
+# top takes either grade in the same slot
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 19132
+
+# ---------------------------------------------------------------------------
 # Power at SS on the workload
 # ---------------------------------------------------------------------------
 
-# A ceiling: release 1.2's block before power recovery (40.76 mW) with its
-# switching power and macro figures scaled by the clock ratio (45.2 mW), and
-# about 0.8 mW for pipeline registers with their share of the clock tree
+# The grade's first full pass with power recovery drew 43.61 mW, release
+# 1.3's block with its switching power and macro figures scaled by the clock
+# ratio (43.77 mW) within 0.2 mW. The goal holds that figure with about
+# 0.4 mW for closure and a metal-only change, as the block's 39.5 mW does
+# over its 39.39 mW.
 [[goal]]
 figure = "power_mw"
-max    = 46.0
+max    = 44.0

@@ -123,15 +123,11 @@ reason = "snapshot and status words, held from the request until the acknowledge
 
 # The grade's synthesized netlist fits the block's core within the floorplan
 # window, so it keeps the block's die, rows and pins (design specification,
-# section 17.4), frozen with the grade's RTL
+# section 17.4). The die-area goal stands in the included limits.
 [frozen]
 start  = "signoff/release_1.1/cd_tracker.def"
 keep   = ["pins", "pin_order", "outline"]
 reason = "the grade keeps the block's die, rows and pins, so a top takes either grade without a change"
-
-[[goal]]
-figure = "die_area_um2"
-max    = 19132
 
 # ----------------------------------------------------------------------------
 # ECO room of the base layout
