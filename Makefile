@@ -27,12 +27,17 @@ LEVEL        ?= cd_tracker
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL must be one of $(LEVELS))
 endif
-include levels/$(LEVEL).mk
 
-# Level values, with the released levels' defaults
-SDC_FUNC       ?= constraints/cd_tracker_func.sdc
-CORE_PERIOD_NS ?= 0.8888
-LEVEL_SETTINGS ?=
+# Level values, with the released levels' defaults, which a level's include
+# may replace. They are assigned here rather than defaulted, because the
+# environment of one level's make, which exports some of them, must never set
+# them in the make of another level.
+SDC_FUNC         := constraints/cd_tracker_func.sdc
+CORE_PERIOD_NS   := 0.8888
+LEVEL_SETTINGS   :=
+HANDOFF_SLOT_LEF :=
+
+include levels/$(LEVEL).mk
 
 DESIGN       := cd_tracker
 BUILD        := build/$(LEVEL)
@@ -192,14 +197,23 @@ ci-level:
 	$(MAKE) equivalence
 	$(MAKE) clock-gating
 
-# A grade is held in CI to its bench with mutants and coverage, and to its
-# synthesis, whose netlist the early sign-off reads and the equivalence
-# proof compares with the RTL
+# A grade is held in CI to its bench with mutants and coverage, to its
+# functional constraints, which must equal the block's but for the title and
+# the period, and to its synthesis, whose netlist the early sign-off reads and
+# the equivalence proof compares with the RTL
 ci-grade:
+	$(MAKE) level-constraints
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) early EARLY_INPUT=$(SYNTH_NETLIST)
 	$(MAKE) equivalence EQUIV_NETLIST=$(SYNTH_NETLIST)
+
+# The released levels' hand-off carries their own functional constraints, so
+# a grade keeps a file of its own, held line for line to the block's
+.PHONY: level-constraints
+level-constraints:
+	$(PYTHON) scripts/check_level_constraints.py --reference constraints/cd_tracker_func.sdc \
+	    --level $(SDC_FUNC) --period-ns $(CORE_PERIOD_NS)
 
 # ----------------------------------------------------------------------------
 # Sign-off
