@@ -328,12 +328,26 @@ $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# A level that a top takes in another level's slot has its abstract
+# compared with that level's committed one as whole files, apart from the
+# lines that name them and the blockages
+HANDOFF_SLOT_LEF ?=
+
+$(HANDOFF_DIR)/reports/abstract_slot.check: $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_SLOT_LEF) \
+                                            scripts/compare_abstracts.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/compare_abstracts.py --slot $(HANDOFF_SLOT_LEF) --abstract $< > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
 # The views are read back in the open OpenROAD, as a top built with other
 # tools would read them, and held to the die, the pin order files and each
 # other before the checksums are written.
 .PHONY: handoff handoff-clean
 HANDOFF_REPORTS := $(foreach corner,ss ff,$(addprefix $(HANDOFF_DIR)/reports/, \
-                     model_$(corner).txt ports_model_$(corner).txt ports_flat_$(corner).txt ports_$(corner).check))
+                     model_$(corner).txt ports_model_$(corner).txt ports_flat_$(corner).txt ports_$(corner).check)) \
+                   $(if $(HANDOFF_SLOT_LEF),$(HANDOFF_DIR)/reports/abstract_slot.check)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	rm -f $(HANDOFF_DIR)/MD5SUMS

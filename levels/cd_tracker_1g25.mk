@@ -13,5 +13,8 @@ SDC_FUNC       := constraints/cd_tracker_1g25_func.sdc
 CORE_PERIOD_NS := 0.800
 LEVEL_SETTINGS := flow/settings_1g25.tcl
 
+# A top takes the grade in the block's slot
+HANDOFF_SLOT_LEF := views/cd_tracker.lef
+
 # Layout results repeat exactly only at one thread count
 TOOL_THREADS   ?= 8
