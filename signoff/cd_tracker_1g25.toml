@@ -144,6 +144,25 @@ figure = "setup_slack_ns"
 min    = 0.005
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The abstract and the timing models under views/ equal those that make
+# handoff writes from the routed database
+
+[[rebuilt]]
+committed = "views/cd_tracker_1g25.lef"
+built     = "$build/handoff/cd_tracker_1g25.lef"
+
+[[rebuilt]]
+committed = "views/cd_tracker_1g25_ss.lib"
+built     = "$build/handoff/cd_tracker_1g25_ss.lib"
+
+[[rebuilt]]
+committed = "views/cd_tracker_1g25_ff.lib"
+built     = "$build/handoff/cd_tracker_1g25_ff.lib"
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
