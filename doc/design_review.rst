@@ -551,3 +551,66 @@ G7    Minor     A third level in CI would run about 24      CI's level list is i
                                                             its synthesis, the early sign-off on its
                                                             netlist and the equivalence proof.
 ====  ========  ==========================================  ==========================================  ==================================
+
+10 Review of the grade's release
+================================
+
+The plan to release the grade as version 1.4 was reviewed once against the
+requirements, the Makefile, the layout make include, the constraints, the
+sign-off configurations, the views, the run records and the sign-off
+command's help, for failures in ordinary operation, at limits and mode
+changes, and against the budgets. Its plan covered the grade's locked limits
+with a die-area goal and a 44.0 mW power goal, its constraints, hand-off
+views, integration notes, a second run with the release bars and a clean
+rebuild of three levels. Each finding below is covered by the check or run in
+its row.
+
+====  ========  ==========================================  ==========================================  ==================================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==================================
+H1    Serious   A pending row cannot give SIGNOFF OPEN      Release 1.4 is cut only when the grade      The grade's release-bar verdict
+                under the release bars, since               passes the release bars with nothing        (run 39) and the clean rebuild
+                ``--release`` fails any open item and       pending. A row left after three attempts    of three levels (run 41).
+                ``make signoff`` exits 1 if any level       would stay listed with its figure, and
+                fails, so a clean rebuild with an open      the released levels would stay at 1.3.
+                grade could never pass.
+
+H2    Serious   A release-bar run in the working folder     Run 36's checksums were written first,      The checksum comparison of run
+                re-reads run 36's layout, so the record     the grade was laid out again from an        39 against run 36 and its
+                check compares run 36 with itself and the   empty build folder, and the views were      record and rebuilt checks
+                views with their own copies. The            committed only once every checksum was      (runs/, release 1.4 record).
+                record's 2% bar (0.87 mW) is also wider     equal.
+                than the 0.39 mW to the power goal.
+
+H3    Serious   One functional constraint file for the      Both files stay. The grade's is held to     The level constraints check in
+                block and the grade would change the        the block's line for line by a CI check     CI, and its failing case on a
+                released levels' hand-off, which carries    that allows only the banner's title and     changed tap input budget.
+                that file, while their other checksums      the period line to differ.
+                still matched, and the grade's hand-off
+                would ship no file that states 800 ps.
+
+H4    Serious   A grade file that re-created the clock      The same check requires the period line     The level constraints check and
+                but left the period of the crossing and     once, with the level's period, and          its failing case on a period
+                reset bounds at 888.8 ps would pass every   rejects any other difference, so every      left at 888.8 ps, and the
+                proposed proof, since the margins report    bound that reads core_period_ps takes       grade's sign-off (run 39).
+                takes the make variable.                    800 ps.
+
+H5    Serious   The three-level rebuild had no disk         The grade's build and sign-off folders      The disk figures of run 39 and
+                figure, while run 24 ran out of disk in     and the fault copies' peak were measured    the free-space check before run
+                the faults check with one level fewer.      in the second run, and free space on the    41, in runs/.
+                                                            build's and the temporary folder's
+                                                            filesystems was checked before the clean
+                                                            rebuild.
+
+H6    Minor     ``SDC_FUNC`` and ``LEVEL_SETTINGS`` were    Level values are assigned ahead of each     ``make signoff
+                exported with defaults, so ``make signoff   level's include rather than defaulted, so   LEVEL=cd_tracker_1g25`` on
+                LEVEL=cd_tracker_1g25`` laid out the        no level's make takes them from another     copies of the three builds
+                block with the grade's constraints and      level's environment.                        (run 40), which left the
+                settings.                                                                               released levels' stamps and
+                                                                                                        checksums unchanged.
+
+H7    Minor     The abstract comparison partly repeats      The hand-off compares the two delivered     That comparison in the grade's
+                the frozen check, which already holds the   abstracts as whole files apart from the     hand-off (run 39) and its
+                DEF's pins, pin order and outline.          lines that name them and the blockages,     failing case on an abstract
+                                                            which the frozen check does not read.       with tap_data[5] moved.
+====  ========  ==========================================  ==========================================  ==================================

@@ -941,7 +941,7 @@ Item                        cd_tracker              cd_tracker_1g25
 clk_core period             888.8 ps                800.0 ps
 Added power, bank and       2.0 and 0.4 mW          2.222 and 0.444 mW
 history macro
-Power goal                  39.5 mW                 at most 46.0 mW
+Power goal                  39.5 mW                 44.0 mW
 Cell ceiling                98,000                  106,000
 Functional constraints      cd_tracker_func.sdc     cd_tracker_1g25_func.sdc
 Layout settings             settings.tcl            settings.tcl, then
@@ -956,14 +956,25 @@ IR-drop limit of 3% per rail stay as in the block.
 17.2 Level values
 -----------------
 
-The functional constraints, the period of the margins report and the
-layout's own settings are values that a level's make include sets. Their
-defaults are those of the block and the derivative. A level's settings file
-is read after the common settings and stamped with them in that level's own
-build folder, so a change made for the grade lays out neither released
-level again. Both released levels were rebuilt with these values in place,
-and every checksum of integration notes section 13 came out the same (runs
-32 and 37 in runs/).
+The functional constraints, the period of the margins report, the layout's
+own settings and the abstract whose slot the level takes are values that a
+level's make include sets. The Makefile assigns the released levels' values
+ahead of the include, so a level's make never takes them from the
+environment of another level's make, which exports some of them. A level's
+settings file is read after the common settings and stamped with them in
+that level's own build folder, so a change made for the grade lays out
+neither released level again. Both released levels were rebuilt with these
+values in place, and every checksum of integration notes section 13 came out
+the same (runs 32 and 37 in runs/). ``make signoff LEVEL=cd_tracker_1g25``
+on copies of the three build folders left the released levels' stamps,
+products and checksums unchanged (run 40).
+
+The grade's functional constraints are a file of their own, because each
+level's hand-off carries its own. They must equal the block's file in every
+line but the banner's title and the ``core_period_ps`` line, whose value
+must be the level's period, so that every bound that reads the period (the
+crossing and reset bounds among them) takes 800 ps. CI holds this with
+``make level-constraints LEVEL=cd_tracker_1g25``.
 
 17.3 Timing budget per pipeline stage
 -------------------------------------
@@ -1070,7 +1081,7 @@ Setup repair buffers            0.762      0.847      0.845      -0.002
 Hold buffers                    0.112      0.124      0.107      -0.017
 =============================== ========== ========== ========== ==========
 
-At sign-off the grade draws 43.61 mW against the 46.0 mW ceiling
+At sign-off the grade draws 43.61 mW against the 44.0 mW goal
 (section 17.7).
 
 A restructure of the hardest class was also tried (run 35). The chirp
@@ -1093,8 +1104,9 @@ core of 18,522.4 um2, 46.43%, within the floorplan check's window of 46 +/-
 its rows, tracks and pins, and the south pin order of section 12.3. The
 layout settings of the grade name that die, and the grade's sign-off
 configuration freezes the pins, the pin order and the outline against
-release 1.1's DEF of the block, with a die-area goal of 19,132 um2. The top's
-slot does not grow. The outline was frozen with the grade's RTL, which is
+release 1.1's DEF of the block. The grade's limits hold a die-area goal of
+19,132 um2, and its hand-off compares its abstract with the block's. The
+top's slot does not grow. The outline was frozen with the grade's RTL, which is
 the block's.
 
 17.6 Pipeline and cycle budget
@@ -1115,8 +1127,12 @@ cycles and fails that run.
 17.7 Power
 ----------
 
-The specification's ceiling is 46.0 mW at SS on the workload, with the
-macros' added figures scaled by the clock ratio. The grade draws 43.61 mW
+The specification's goal is 44.0 mW at SS on the workload, with the macros'
+added figures scaled by the clock ratio. It replaced a first ceiling of
+46.0 mW once the grade had been laid out. Release 1.3's block with its
+switching power and macro figures scaled by the clock ratio gives 43.77 mW,
+and the goal keeps about 0.4 mW above the grade's figure for closure and a
+metal-only change, as the block's goal does. The grade draws 43.61 mW
 (run 36 in runs/), of which 31.86 mW is in the macros with their added
 figures and 11.76 mW in the standard cells. Release 1.3's standard cells
 draw 10.56 mW at 888.8 ps, 11.73 mW scaled by the clock ratio, so the sizing
@@ -1132,3 +1148,14 @@ The grade keeps the room of section 15.5 after routing: setup and hold
 slack of at least 5 ps, held as goals in its own sign-off configuration, and
 a skew of at most 38 ps, held by the clock-target script. The flow's margins
 of section 16.3 are the block's, set in the grade's settings file.
+
+17.9 Release 1.4
+----------------
+
+Release 1.4 adds the grade to the two released levels, whose files stay
+those of release 1.3. The grade's abstract and models are committed under
+``views/`` and compared with every rebuild. The grade was laid out a second
+time from an empty build folder and judged with the release bars (run 39),
+and every checksum equalled those of its first full pass, run 36. The views,
+their read-back and what a top changes to take the grade are given in the
+integration notes, section 14.

@@ -64,6 +64,9 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
                recorded
 37    2a14e71  Both levels rebuilt,   +19.5,    0         +10.8,    4, 7       0      7,298,
                views written          +19.0               +12.7     tracks            9,798
+39    ea75e48  Grade, release bars    +18.2     0         +12.8     2 tracks   0      7,374
+40    e8a5b57  Stamps kept at three   -         -         -         -          -      -
+               levels
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -124,3 +127,11 @@ is the block's synthesized and routed cell area. Runs 34 to 36 give the
 grade's sign-off figures at 800 ps. Run 34 ran only the sign-off's power and
 slack checks, and run 35 was laid out in a second working tree. Run 38 is CI
 and times nothing, and is left out of the table.
+
+Runs 39 to 42 release the grade with the block and the derivative as
+version 1.4, and share one record. Run 39 laid the grade out again from an
+empty build folder with the release bars, and its layout is run 36's, byte
+for byte, so its figures are too. Run 40 ran ``make signoff
+LEVEL=cd_tracker_1g25`` with the lock check alone on copies of the three
+build folders, to show that the released levels' stamps and checksums stay
+as they are, and times nothing.

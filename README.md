@@ -25,9 +25,10 @@ a scripted metal-only ECO stage, proven on a drill change (section Release
 1.2 below). Version 1.3 releases both levels with power recovery as a step
 of the layout, at the power goals of the limits (section Release 1.3
 below). The third level, `cd_tracker_1g25`, is the block at 1.25 GHz for
-the chip's faster bin, in the block's outline. Its first full pass gave
-SIGNOFF PASS, and it is not yet released (section Speed grade cd_tracker_1g25
-below). A chip holds one of the three levels, since all lay out a cell named
+the chip's faster bin, in the block's outline and pins. It is **signed
+off**, and version 1.4 releases it beside the block and the derivative of
+release 1.3 (sections Speed grade cd_tracker_1g25 and Release 1.4 below). A
+chip holds one of the three levels, since all lay out a cell named
 `cd_tracker`.
 
 ![Placed cells coloured by unit: the eight banks along the north edge with their registers below them, butterflies in the centre and east, tap ingest south of the bank channel, the coefficient generator across the south band, and the tap, coefficient and setting pins on the south edge](doc/layout.png)
@@ -172,8 +173,9 @@ The grade is the block at 1.25 GHz (800.0 ps) for the chip's faster bin,
 with the block's function, ports, south pin order, edges and outline. It is
 built with `LEVEL=cd_tracker_1g25` on any target, into
 `build/cd_tracker_1g25`, and judged by `signoff/cd_tracker_1g25.toml` with its
-locked limits (design specification, section 17). Its run record is
-runs/r11_speed_grade.rst.
+locked limits (design specification, section 17). Its run records are
+runs/r11_speed_grade.rst (first full pass) and runs/r12_release_1_4.rst
+(second run and release).
 
 ![Placed cells of cd_tracker_1g25 coloured by unit, in the block's outline and pins: the banks along the north edge, butterflies in the centre and east, the coefficient generator across the south band](doc/layout_1g25.png)
 
@@ -186,42 +188,68 @@ block's die, rows and pins (46.43% of the core). A restructure of the chirp
 accumulator was tried and taken back, since it gained nothing. No cycle is
 added, and the grade's own workload run holds it to the block's budget.
 
-Figures below come from run 36, the grade's first full pass
-(`make signoff-level LEVEL=cd_tracker_1g25 SIGNOFF_FLAGS=--record`) at commit
-2a14e71, unless a row names another run. The sign-off command gave **SIGNOFF
-PASS** with 14 of 14 planted faults caught and the pins, pin order and
-outline equal to the block's release 1.1, and every own check passed. The
-grade is **not released**: its views are not committed, no second run has
-compared its record rows, and release 1.4 follows.
+Figures below come from run 39, a second layout of the grade from an empty
+build folder at commit ea75e48, judged with the release bars
+(`make signoff-level LEVEL=cd_tracker_1g25 SIGNOFF_FLAGS=--release`). Its
+GDS, netlist, parasitics, database and every hand-off view have the
+checksums of run 36, the grade's first full pass at commit 2a14e71, so its
+figures equal run 36's record rows in runs/signoff.csv. The sign-off command
+gave **SIGNOFF PASS** with nothing open: 14 of 14 planted faults caught, the
+committed views equal to the rebuilt ones, the record within its bars and
+the pins, pin order and outline equal to the block's release 1.1. Every own
+check passed, so the grade is **signed off** at the limits of the
+specification.
 
-    SIGNOFF PASS cd_tracker_1g25: 30 passed; not applicable: antenna, rebuilt, levels, record
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       14 of 14 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker_1g25: 32 passed; not applicable: antenna, levels
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.25 GHz (800.0 ps) at SS | setup slack +18.2 ps (func, SS); ECO room of 5 ps held | 36 |
-| Hold, SS and FF | no negative slack | +12.8 ps (FF), +34.3 ps (SS); ECO room of 5 ps held | 36 |
-| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,404 ps (SS), hold +12.8 ps (FF) | 36 |
-| Port budgets | as the block, in ps | sdc, clocks and slack checks pass; port skew 12.2 ps | 36 |
-| Throughput | 11,000 cycles per block; the grade's own budget 9,640 + R + W | 9,907 cycles at the latency maxima (test=workload_1g25) | 36 |
-| Cells | at most 106,000 | 51,269 placed with 846 spares, 43,363 synthesized | 36 |
-| Spare cells | islands within reach of every logic cell | 47 islands of 18 cells, reach 22.2 um (bound 30 um) | 36 |
-| Scan | 12 chains within 5% | 12 chains of 615 or 616, spares outside, shift simulation passes | 36 |
-| Clock gating | throughout | 6,939 of 7,381 functional flops (94.0%) gated | 36 |
-| Outline | the block's, 46 +/- 1% | 174.96 x 109.35 um (19,131.9 um2), 46.43%; pins, pin order and outline equal to the block's release 1.1 | 36 |
-| Vt mix | SLVT at most 25% of cells | 3.5% SLVT, 13.0% LVT, 83.5% RVT | 36 |
-| Power | at most 46.0 mW at SS on the workload | 43.61 mW (31.86 mW in the macros with their added figures) | 36 |
-| Static IR drop | 3% per rail at SS | 1.72% (10.8 mV) | 36 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 29.0 / 243.2 ps (room 38 ps), clk_ring 5.4 / 153.5 ps | 36 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 36 |
-| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 planted faults caught | 36 |
+| Core clock | 1.25 GHz (800.0 ps) at SS | setup slack +18.2 ps (func, SS); ECO room of 5 ps held | 39 |
+| Hold, SS and FF | no negative slack | +12.8 ps (FF), +34.3 ps (SS); ECO room of 5 ps held | 39 |
+| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,404 ps (SS), hold +12.8 ps (FF); clk_ring port skew 2.2 ps | 39 |
+| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints, which equal the block's but for the period; sdc check passes | 39 |
+| Port budgets | as the block, in ps | sdc, clocks and slack checks pass; port skew 12.2 ps | 39 |
+| Throughput | 11,000 cycles per block; the grade's own budget 9,640 + R + W | 9,907 cycles at the latency maxima (test=workload_1g25) | 39 |
+| Cells | at most 106,000 | 51,269 placed with 846 spares, 43,363 synthesized | 39 |
+| Spare cells | islands for metal-only changes, within reach of every logic cell | 47 islands of 18 cells, 1.38% of the cell area, reach 22.2 um (bound 30 um) | 39 |
+| Scan | 12 chains within 5% | 12 chains of 615 or 616, spares outside, shift simulation passes | 39 |
+| Clock gating | throughout | 6,939 of 7,381 functional flops (94.0%) gated, 92.8% with the 94 spare flops | 39 |
+| Outline | the block's, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.43%; pins, pin order and outline equal to the block's release 1.1; abstract equal to the block's but for its name lines | 39 |
+| Vt mix | SLVT at most 25% of cells | 3.5% SLVT, 13.0% LVT, 83.5% RVT | 39 |
+| Power | at most 44.0 mW at SS on the workload | 43.61 mW (31.86 mW in the macros with their added figures) | 39 |
+| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 39 |
+| Static IR drop | 3% per rail at SS | 1.72% (10.8 mV) on VSS, 1.37% on VDD | 39 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 29.0 / 243.2 ps (room 38 ps), clk_ring 5.4 / 153.5 ps | 39 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 39 |
+| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 planted faults caught | 39 |
 
-Both released levels were laid out again with the grade's level values in
-place, and every checksum of integration notes section 13 came out the same
-(runs 32 and 37).
+The grade's functional constraints must equal the block's in every line but
+the title and the period, which CI checks, and its hand-off compares its
+abstract with the block's. What a top changes to take the grade in the
+block's slot (the clock period, the models, the tree latencies, power and
+the bounds on the reset and scan-input wires) is given in the integration
+notes, section 14. Both released levels were laid out again with the
+grade's level values in place, and every checksum of release 1.3 came out
+the same (runs 32 and 37). `make signoff LEVEL=cd_tracker_1g25` now leaves
+them as they are (run 40).
 
-Open for the grade: it is not released, its macro timing, power and IR drop
-rest on typical-only macro views as the block's do, and its first full pass
-has not been repeated.
+Open for the grade: its macro timing, power and IR drop rest on
+typical-only macro views as the block's do, and its spare islands have not
+been exercised by a change, since the drill runs on the block.
+
+## Release 1.4
+
+Version 1.4 adds the grade cd_tracker_1g25 to the block and the derivative
+of release 1.3, whose RTL, flow results, views and figures are unchanged.
+The grade's RTL, outline, pins, macro placement, grid and spare islands are
+those of run 36, and its abstract and models are committed under `views/`.
+Nothing stands in signoff/pending. The status tables of the three levels
+above are those of release 1.4. `make signoff` covers all three levels, and
+`make drill` the metal-only change on the block's build.
 
 ## Release 1.3
 
@@ -472,19 +500,21 @@ testbench with coverage and mutants under the sign-off command, synthesis,
 the flow through placement, the placed-design checks, the early sign-off on
 the placed DEF, the floorplan and scan target check, the spare reach, the
 SLVT share, the equivalence proof of the placed netlist and the clock gating
-check of the placed netlist. For the grade it runs the testbench with
-coverage and mutants, synthesis, the early sign-off on the synthesized
-netlist and the equivalence proof of that netlist.
+check of the placed netlist. For the grade it runs the check of its
+functional constraints against the block's (`make level-constraints`), the
+testbench with coverage and mutants, synthesis, the early sign-off on the
+synthesized netlist and the equivalence proof of that netlist.
 
 Every target takes `LEVEL=cd_tracker` (the default), `LEVEL=cd_tracker_x4`
 or `LEVEL=cd_tracker_1g25`, and builds into `build/LEVEL`. `make signoff`
 runs the three levels in turn, and `make ci` its own list. A level's make
-include (`levels/`) sets its functional constraints, its period and its
-layout settings file. `make timing-plan LEVEL=cd_tracker_1g25` times release
+include (`levels/`) sets its functional constraints, its period, its
+layout settings file and, for the grade, the abstract whose slot it takes,
+and no level's make takes these from another's environment. `make timing-plan LEVEL=cd_tracker_1g25` times release
 1.3's block at the grade's period. Other targets: `make synth`,
 `make layout` (through placement), `make layout-routed` (to GDS),
 `make handoff` (the hand-off views of the level, read back and compared with
-flat timing), `make views` (the hand-off views, then the abstract and models
+flat timing, and for the grade its abstract compared with the block's), `make views` (the hand-off views, then the abstract and models
 copied to `views/`), `make clock-gating`, `make margins` (setup and hold
 margins by unit from the last sign-off run), and `make signoff` (for each
 level the whole flow, the hand-off views, the whole sign-off with its faults
