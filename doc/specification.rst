@@ -1156,6 +1156,8 @@ Release 1.4 adds the grade to the two released levels, whose files stay
 those of release 1.3. The grade's abstract and models are committed under
 ``views/`` and compared with every rebuild. The grade was laid out a second
 time from an empty build folder and judged with the release bars (run 39),
-and every checksum equalled those of its first full pass, run 36. The views,
+and every checksum equalled those of its first full pass, run 36. The clean
+rebuild of the release with the three levels and the drill (run 41) passed
+the release bars at every level and repeated every figure and checksum. The views,
 their read-back and what a top changes to take the grade are given in the
 integration notes, section 14.

@@ -26,6 +26,11 @@ Run   Commit       Wall time  What it did
                               SIGNOFF_FLAGS="--only lock ..."`` in a clean
                               clone, on copies of the three levels' build
                               folders, beside run 39
+41    62e97b7      2 h 36 min ``make signoff SIGNOFF_FLAGS=--release``, then
+                   14 s       ``make drill``, on a clean clone of release 1.4
+                              with an empty build folder, alone on the machine
+42    62e97b7      see        ``.ci/run`` from a clean clone with an empty
+                   section 7  HOME and the locked limits beside it
 ===== ============ ========== ==================================================
 
 Run 39 was made in the working folder with the files of commit ea75e48, in
@@ -185,7 +190,7 @@ folder lies on one filesystem, the build folder, the sign-off's folder and
 the faults' copies under ``/var/tmp`` alike.
 
 =============================================== ==========
-Item                                            GB
+Item                                            GiB
 =============================================== ==========
 Grade's build folder at the end                 1.3
 Grade's sign-off folder at the end              3.9
@@ -196,7 +201,72 @@ Filesystem use above the start, peak            7.0
 The faults check notes that the project is over 3 GB, so its copies leave
 out 143 built files of over 1 MB.
 
-6 What failed or went unchecked
+6 Release 1.4 and its clean rebuild
+===================================
+
+Release 1.4 is commit 62e97b7, which adds the README's section on it and
+the grade's status table from run 39 to the views of commit ea75e48. Nothing
+stands in signoff/pending, and ``make signoff`` covers the three levels.
+
+Before the clean rebuild, free space was checked (finding H5). The build
+folder, ``/tmp`` and ``/var/tmp``, where the faults' copies go, lie on one
+filesystem with 99.2 GiB free. The need was taken from run 39's figures for
+the grade (7.0 GiB at its peak, 5.2 GiB kept) and from the released levels'
+build folders (1.3 and 1.7 GiB) with sign-off folders and faults' copies
+scaled from the grade's by cell count, about 25 GiB for the three levels and
+the drill, so the margin was about four times. The run then rose 40.5 GiB
+above its start at its peak, in the derivative's faults check, whose copies
+took 29.2 GiB against the grade's 2.0 GiB (the block's took 12.4 GiB). The
+released levels' faults name large built files under ``needs``, which every
+copy then holds, and the grade's faults name none, so the grade's figure
+did not scale. The margin still held, with 58.7 GiB free at the peak.
+
+Run 41 is one ``make signoff SIGNOFF_FLAGS=--release`` of commit 62e97b7 on
+a clean clone with an empty build folder and the locked limits beside it,
+on the default 10 sign-off jobs, followed by ``make drill`` on its build,
+with no other run on the machine. The sign-off of the three levels took
+2 h 14 min 37 s and the drill 21 min 37 s. It gave::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  frozen       3 of 3 items passed, 122 s
+    PASS  faults       14 of 14 items passed, 161 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cd_tracker: 32 passed; not applicable: antenna, levels
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  frozen       3 of 3 items passed, 172 s
+    PASS  faults       16 of 16 items passed, 405 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cd_tracker_x4: 32 passed; not applicable: antenna, levels
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  frozen       3 of 3 items passed, 108 s
+    PASS  faults       14 of 14 items passed, 163 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cd_tracker_1g25: 32 passed; not applicable: antenna, levels
+
+and, for the drill::
+
+    17 of 54668 nets differ, 0 of 662 clock nets
+    PASS  frozen       4 of 4 items passed, 178 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cd_tracker_drill: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    gatesim failed as expected: final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL [ring, clk_ring cycle 183]
+
+with 0 cells added, removed, resized or moved and 17 nets rerouted. Every
+own check of the three levels passed, and both make targets ended with
+status 0. Every figure of the three levels in runs/signoff.csv equals run
+41's to its last recorded digit (14 rows a level, read from the sign-off's
+reports). The GDS, abstract, models, netlist and parasitics of the block
+and the derivative have release 1.3's checksums (integration notes,
+section 13), and the grade's have run 36's (section 4 above).
+
+7 CI
+====
+
+Run 42 is ``.ci/run`` of commit 62e97b7 from a clean clone with an empty
+HOME and the locked limits beside it. It now also runs the grade's
+constraints check.
+
+8 What failed or went unchecked
 ===============================
 
 * The dry run of section 2 started the sign-off command on the block twice,
@@ -209,3 +279,7 @@ out 143 built files of over 1 MB.
   macro figures rest on typical-only views.
 * The disk figures are samples every 20 seconds, so a shorter peak may have
   been missed.
+* The free-space estimate before run 41 scaled the grade's faults' copies to
+  the released levels, and it undercounted their peak by about a factor of
+  ten (section 6). The next check should take each level's own figure, from
+  this run.

@@ -67,6 +67,9 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
 39    ea75e48  Grade, release bars    +18.2     0         +12.8     2 tracks   0      7,374
 40    e8a5b57  Stamps kept at three   -         -         -         -          -      -
                levels
+41    62e97b7  Three levels           +19.5,    0         +10.8,    4, 7,      0      7,298,
+               released, and the      +19.0,              +12.7,    2                 9,798,
+               drill                  +18.2               +12.8     tracks            7,374
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -134,4 +137,8 @@ empty build folder with the release bars, and its layout is run 36's, byte
 for byte, so its figures are too. Run 40 ran ``make signoff
 LEVEL=cd_tracker_1g25`` with the lock check alone on copies of the three
 build folders, to show that the released levels' stamps and checksums stay
-as they are, and times nothing.
+as they are, and times nothing. Run 41 is the clean rebuild of release 1.4
+(commit 62e97b7) with the release bars, followed by the drill on its build;
+it gives the block's figures first, then the derivative's and the grade's,
+and its figures and checksums equal runs 29 and 36. Run 42 is CI and times
+nothing.

@@ -43,8 +43,9 @@ Figures below come from run 29 (runs/r10_power_recovery.rst), one
 `make signoff-level SIGNOFF_FLAGS=--record` of each level with power
 recovery at commit f1d47e3, whose views and record rows are those of commit
 df78240, unless a row names another run. Rows that name run 23 are release
-1.2's (runs/r09_eco_base.rst) and did not change. Run 31, the clean
-rebuild of release 1.3 with the release bars, repeated every figure of run 29.
+1.2's (runs/r09_eco_base.rst) and did not change. Runs 31 and 41, the clean
+rebuilds of releases 1.3 and 1.4 with the release bars, repeated every
+figure of run 29.
 The sign-off command gave **SIGNOFF PASS** with 14 of 14 faults, the
 committed views equal to the rebuilt ones and the pins, pin order and outline
 equal to release 1.1's, and every own check passed, so the block is
@@ -129,7 +130,7 @@ runs/r08_derivative_closure.rst.
 Figures below come from run 29, the derivative's
 `make signoff-level SIGNOFF_FLAGS=--record` with power recovery at commit
 f1d47e3, unless a row names another run; rows that name run 23 are release
-1.2's and did not change. Run 31 repeated every figure of run 29. The
+1.2's and did not change. Runs 31 and 41 repeated every figure of run 29. The
 sign-off command gave **SIGNOFF PASS** with the die-area goal of the frozen outline,
 16 of 16 planted faults caught, the committed views equal to the rebuilt ones
 and the pins, pin order and outline equal to release 1.1's, and every own
@@ -249,7 +250,47 @@ The grade's RTL, outline, pins, macro placement, grid and spare islands are
 those of run 36, and its abstract and models are committed under `views/`.
 Nothing stands in signoff/pending. The status tables of the three levels
 above are those of release 1.4. `make signoff` covers all three levels, and
-`make drill` the metal-only change on the block's build.
+`make drill` the metal-only change on the block's build. Release 1.4 is
+commit 62e97b7. The later commits add only run records and documents.
+
+Run 41 is one `make signoff SIGNOFF_FLAGS=--release` of commit 62e97b7 on a
+clean checkout with an empty build folder and the locked limits beside it,
+followed by `make drill` on its build, with no other run on the machine. In
+2 h 36 min on 15 cores (2 h 15 min for the three levels, 22 min for the
+drill) it rebuilt the three levels to GDS, wrote their views and ran the
+release bars with nothing open, and every own check passed:
+
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       14 of 14 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker: 32 passed; not applicable: antenna, levels
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       16 of 16 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker_x4: 32 passed; not applicable: antenna, levels
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  faults       14 of 14 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS cd_tracker_1g25: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cd_tracker_drill: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its figures equal those of runs 29 and 39, which the tables above give, to
+the last digit of runs/signoff.csv. The GDS, abstracts, timing models,
+netlists and parasitics of the block and the derivative have release 1.3's
+checksums, and the grade's have run 36's (integration notes, sections 13 and
+14). The drill rerouted 17 nets with 0 cells added, removed, resized or
+moved, and its changed bench failed on the base layout, as it must. The
+filesystem that holds the build folder and the faults' copies rose by at
+most 40.5 GiB during the run, 29.2 GiB of it in the derivative's faults
+check (runs/r12_release_1_4.rst, section 6).
+
+A top takes the grade in the block's slot with the changes that the
+integration notes, section 14, list: the clock period, the models, the tree
+latencies, power and the bounds on the reset and scan-input wires. Its
+floorplan, pins and supply stay as they are.
 
 ## Release 1.3
 
