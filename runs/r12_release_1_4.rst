@@ -29,8 +29,8 @@ Run   Commit       Wall time  What it did
 41    62e97b7      2 h 36 min ``make signoff SIGNOFF_FLAGS=--release``, then
                    14 s       ``make drill``, on a clean clone of release 1.4
                               with an empty build folder, alone on the machine
-42    62e97b7      see        ``.ci/run`` from a clean clone with an empty
-                   section 7  HOME and the locked limits beside it
+42    62e97b7      20 min 58  ``.ci/run`` from a clean clone with an empty
+                   s          HOME and the locked limits beside it
 ===== ============ ========== ==================================================
 
 Run 39 was made in the working folder with the files of commit ea75e48, in
@@ -263,8 +263,15 @@ section 13), and the grade's have run 36's (section 4 above).
 ====
 
 Run 42 is ``.ci/run`` of commit 62e97b7 from a clean clone with an empty
-HOME and the locked limits beside it. It now also runs the grade's
-constraints check.
+HOME and the locked limits beside it, run after run 41 with nothing beside
+it. It passed in 20 min 58 s, against 18 min 56 s for run 38, and ran the
+grade's constraints check::
+
+    level constraints: constraints/cd_tracker_1g25_func.sdc equals constraints/cd_tracker_func.sdc but for its title and core_period_ps 800.0
+    level constraints: pass
+
+The 20-minute aim was missed by about a minute. The commits after 62e97b7
+change only documents and run records.
 
 8 What failed or went unchecked
 ===============================
