@@ -108,7 +108,7 @@ include tools/tools.mk
 include tools/sim.mk
 -include flow/layout.mk
 include flow/metal_eco.mk
-include tests/drill/drill.mk
+include eco/eco.mk
 
 .PHONY: all synth bench early equivalence model-checks ci ci-level ci-grade signoff signoff-level signoff-own-checks clean
 
@@ -161,14 +161,15 @@ xcheck-netlist: $(XCHECK_NETLIST)
 	    --models $(MACRO_MODELS) --bench tests/xcheck/xcheck_tb.sv --out $(DFT_DIR)/xcheck_netlist --simulate '$(SIM_NETLIST)'
 
 # Clock gates and the ungated registers that hold, in mode func, where
-# scan_en is 0
-CLOCK_GATING_NETLIST ?= $(PLACED_NETLIST)
+# scan_en is 0. A metal-only change brings its own exception list.
+CLOCK_GATING_NETLIST    ?= $(PLACED_NETLIST)
+CLOCK_GATING_EXCEPTIONS ?= scripts/clock_gating_exceptions.txt
 
 .PHONY: clock-gating
 clock-gating: $(CLOCK_GATING_NETLIST)
 	$(PYTHON) scripts/clock_gating_check.py --netlist $(CLOCK_GATING_NETLIST) \
 	    --liberty $(SLOW_ALL_LIBS) $(MACRO_LIBS) --physical TAPCELL_ASAP7_75t_R --tie scan_en=0 \
-	    --exceptions scripts/clock_gating_exceptions.txt
+	    --exceptions $(CLOCK_GATING_EXCEPTIONS)$(if $(SPARE_CHANGES), --changes $(SPARE_CHANGES))
 
 # Model checks and the generated lookup table against the model
 model-checks:
@@ -222,10 +223,12 @@ level-constraints:
 # Every level in turn: the whole flow to GDS, the hand-off views, the whole
 # sign-off, then the project's own checks. A level's result is its sign-off
 # verdict once its views and own checks have run, and every level runs
-# whatever an earlier one gave.
+# whatever an earlier one gave. The ECOs follow once every base is built, so
+# that no base's faults copy an ECO's folders.
 signoff:
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) eco-signoff-level LEVEL=$$level || status=1; done; \
 	exit $$status
 
 # The views are built ahead of the sign-off, whose rebuilt check compares

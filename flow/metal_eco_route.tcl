@@ -9,6 +9,14 @@
 
 source flow/common.tcl
 
+# A change may bring its own layers and trunk spacing, which only its route
+# reads
+set eco_top_layer ""
+set eco_trunk_blockages {}
+if {[info exists ::env(ECO_ROUTE_SETTINGS)] && $::env(ECO_ROUTE_SETTINGS) ne ""} {
+  source $::env(ECO_ROUTE_SETTINGS)
+}
+
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
@@ -29,7 +37,11 @@ global_route -critical_nets_percentage 0 \
 
 set drc_report $layout_dir/reports/eco_route_drc.rpt
 file delete $drc_report
-detailed_route \
+set layer_range {}
+if {$eco_top_layer ne ""} {
+  set layer_range [list -top_routing_layer $eco_top_layer]
+}
+detailed_route {*}$layer_range \
   -output_drc $drc_report \
   -droute_end_iter $route_iterations \
   -no_timing \

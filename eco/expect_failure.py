@@ -13,6 +13,8 @@ def main():
                                      "ran and failed on at least one item.")
     parser.add_argument("--report", required=True)
     parser.add_argument("--check", required=True)
+    parser.add_argument("--says", required=True,
+                        help="text that every failed item must hold, so that no other failure passes for it")
     args = parser.parse_args()
     try:
         with open(args.report) as handle:
@@ -26,8 +28,13 @@ def main():
     if status != "fail" or not failed:
         sys.exit("expected failure: %s ended '%s' with %d failed items, not a failure" % (
             args.check, status, len(failed)))
+    other = [item for item in failed if args.says not in str(item.get("text", ""))]
     for item in failed:
-        print("%s failed as expected: %s: %s" % (args.check, item.get("name"), item.get("text", "")))
+        print("%s failed: %s: %s" % (args.check, item.get("name"), item.get("text", "")))
+    if other:
+        sys.exit("expected failure: %d of %d failed items of %s do not say '%s'" % (
+            len(other), len(failed), args.check, args.says))
+    print("%s failed as expected, %d items, each with '%s'" % (args.check, len(failed), args.says))
 
 
 if __name__ == "__main__":
