@@ -178,11 +178,13 @@ model-checks:
 
 # What CI runs at every landing: the model checks, then at each level the
 # bench with its mutants and the flow through placement with its
-# constraint, supply, floorplan, scan and equivalence checks
+# constraint, supply, floorplan, scan and equivalence checks, and last the
+# ECO's patch on a copy with its model checks and bench
 ci: check-tools
 	$(MAKE) model-checks
 	$(foreach level,$(CI_LEVELS),$(MAKE) ci-level LEVEL=$(level) &&) true
 	$(foreach level,$(CI_GRADES),$(MAKE) ci-grade LEVEL=$(level) &&) true
+	$(MAKE) eco-ci
 
 ci-level:
 	$(MAKE) xcheck

@@ -25,7 +25,7 @@ ECO_JOBS     ?= $(SIGNOFF_JOBS)
 ECO_BASE_SUMS := eco/release_1.4/$(LEVEL).md5
 
 .PHONY: eco-signoff-level eco-base-check eco-base-sums eco-copy eco-layout eco-handoff eco-run \
-        eco-base-bench eco-own-checks eco-reports eco-sums eco-clean
+        eco-base-bench eco-own-checks eco-reports eco-sums eco-clean eco-ci
 
 # The base is built and checked first, and a difference stops the level.
 # Every later step runs whatever an earlier one gave.
@@ -113,10 +113,14 @@ eco-base-bench:
 # Own checks on the changed layout
 # ----------------------------------------------------------------------------
 
-ECO_GATING_EXCEPTIONS := $(ECO_SOURCE)/clock_gating_exceptions.txt
-ECO_UNSCANNED         := $(ECO_SOURCE)/unscanned.txt
+# The change's clock gating exceptions are the base's list with the change's
+# entries after it. The base's file stays as it is, since an entry for a
+# used spare would be stale on every base.
+ECO_GATING_EXCEPTIONS := $(ECO_ROOT)/clock_gating_exceptions.txt
+ECO_UNSCANNED         := $(ECO_SOURCE)/$(LEVEL).unscanned
 
 eco-own-checks:
+	cat scripts/clock_gating_exceptions.txt $(ECO_SOURCE)/$(LEVEL).gating > $(ECO_GATING_EXCEPTIONS)
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO_LAYOUT)/final.def --netlist $(SYNTH_NETLIST) \
 	  --chains $(ECO_LAYOUT)/scan_chains.txt --settings flow/settings.tcl \
 	  --south flow/south_pins.txt --west flow/west_pins.txt \
@@ -130,7 +134,7 @@ eco-own-checks:
 	$(MAKE) -C $(ECO_COPY) xcheck LEVEL=$(LEVEL)
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(ECO_LAYOUT)/final.v DFT_DIR=$(ECO_ROOT)/dft
 	$(MAKE) clock-gating CLOCK_GATING_NETLIST=$(ECO_LAYOUT)/final.v \
-	  CLOCK_GATING_EXCEPTIONS=$(ECO_GATING_EXCEPTIONS) CLOCK_GATING_FLAGS="--changes $(ECO_LIST)"
+	  CLOCK_GATING_EXCEPTIONS=$(ECO_GATING_EXCEPTIONS) SPARE_CHANGES=$(ECO_LIST)
 
 # ----------------------------------------------------------------------------
 # Reports for the top
@@ -165,3 +169,19 @@ eco-sums:
 
 eco-clean:
 	rm -rf $(ECO_ROOT)
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+
+# A change of the frozen tree that breaks the patch fails at landing: the
+# patch is applied to a copy, whose model checks run once and whose bench
+# runs at each CI level. The grade's copy would be the block's RTL with the
+# same patch.
+ECO_CI_COPY := build/eco/ci_$(ECO_NAME)
+
+eco-ci:
+	rm -rf $(ECO_CI_COPY)
+	eco/make_copy.sh $(ECO_SOURCE)/$(ECO_NAME).patch $(ECO_CI_COPY)
+	$(MAKE) -C $(ECO_CI_COPY) model-checks
+	$(foreach level,$(CI_LEVELS),$(MAKE) -C $(ECO_CI_COPY) bench LEVEL=$(level) BENCH_CHECKS=design,bench &&) true

@@ -170,24 +170,36 @@ $(LAYOUT_DIR)/reports/clock_report.txt: $(call stamp,clock_report corners settin
 	  -log $(LAYOUT_DIR)/logs/clock_report.log scripts/clock_report.tcl
 	mv $@.new $@
 
-LAYOUT_CHECK_ARGS = --def $(LAYOUT_DIR)/placed.def --netlist $(SYNTH_NETLIST) \
+# A metal-only change has no placed DEF, so its final DEF is checked with
+# the base's chains. The spares that its change list connects count as
+# logic, and the registers that it leaves out of the chains are listed.
+LAYOUT_CHECK_DEF ?= $(LAYOUT_DIR)/placed.def
+SPARE_CHANGES    ?=
+SCAN_UNSCANNED   ?=
+
+LAYOUT_CHECK_ARGS = --def $(LAYOUT_CHECK_DEF) --netlist $(SYNTH_NETLIST) \
                     --chains $(LAYOUT_DIR)/scan_chains.txt --settings flow/settings.tcl \
-                    --south flow/south_pins.txt --west flow/west_pins.txt
+                    --south flow/south_pins.txt --west flow/west_pins.txt$(if $(SPARE_CHANGES), --changes \
+                    $(SPARE_CHANGES))$(if $(SCAN_UNSCANNED), --unscanned $(SCAN_UNSCANNED))
 
 .PHONY: layout-check layout-vt-share spare-reach
 layout-check: $(LAYOUT_PLACED)
 	$(PYTHON) scripts/check_floorplan.py $(LAYOUT_CHECK_ARGS)
 
 # Every kind of the island mix within the reach of every logic cell. The
-# kinds and the bound are read from the settings.
-SPARE_REACH_DEF ?= $(LAYOUT_DIR)/placed.def
+# kinds and the bound are read from the settings. A change's report sets
+# SPARE_REACH_FLAGS=--report-only, so that a kind beyond the bound is shown
+# without failing.
+SPARE_REACH_DEF   ?= $(LAYOUT_DIR)/placed.def
+SPARE_REACH_FLAGS ?=
 SPARE_KINDS     = $(shell $(LAYOUT_ENV) tclsh <<< 'source flow/settings.tcl; foreach {kind master count} $$spare_island_cells {puts $$kind}' 2>/dev/null)
 SPARE_REACH_UM  = $(shell $(LAYOUT_ENV) tclsh <<< 'source flow/settings.tcl; puts $$spare_reach_um' 2>/dev/null)
 SPARE_LEFS      := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
 spare-reach: $(SPARE_REACH_DEF)
 	$(PYTHON) scripts/spare_reach.py --def $(SPARE_REACH_DEF) --lef $(SPARE_LEFS) \
-	  --kinds $(SPARE_KINDS) --max-reach-um $(SPARE_REACH_UM)
+	  --kinds $(SPARE_KINDS) --max-reach-um $(SPARE_REACH_UM)$(if $(SPARE_CHANGES), --changes \
+	  $(SPARE_CHANGES))$(if $(SPARE_REACH_FLAGS), $(SPARE_REACH_FLAGS))
 
 LAYOUT_VT_NETLIST ?= $(LAYOUT_DIR)/placed.v
 

@@ -11,6 +11,8 @@ import subprocess
 import sys
 from collections import Counter, defaultdict
 
+from change_list import ChangeListError, require_spares, used_spares
+
 
 class CheckError(Exception):
     pass
@@ -448,7 +450,24 @@ def check_layers(design, settings, layers, report):
                 % (settings["signal_layers"], settings["clock_layers"], " and ".join(sorted(supply))))
 
 
-def check_chains(design, settings, masters, chain_path, report):
+def read_unscanned(path):
+    entries = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        parts = line.split(None, 1)
+        if len(parts) < 2 or len(parts[1].split()) < 3:
+            raise CheckError("%s:%d: an entry needs a register and a written reason" % (path, number))
+        if parts[0] in entries:
+            raise CheckError("%s:%d: %s is listed twice" % (path, number, parts[0]))
+        entries[parts[0]] = parts[1]
+    return entries
+
+
+def check_chains(design, settings, masters, chain_path, report, used, unscanned):
     components = design["components"]
     pin_net = {}
     for net, connections in design["nets"].items():
@@ -536,9 +555,10 @@ def check_chains(design, settings, masters, chain_path, report):
     if not lengths or max(lengths) > 1.05 * min(lengths):
         faults.append("lengths %s" % sorted(set(lengths)))
 
-    # Every scan flop but the spares sits in exactly one chain
+    # Every scan flop but the unused spares sits in exactly one chain, or is
+    # listed as left out on purpose
     scan_flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
-    spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX) and name not in used}
     flops = scan_flops - spare_flops
     plain = [name for name, item in components.items()
              if re.match(r"(DFF|DHL|SDFL)", item["master"]) or
@@ -548,7 +568,7 @@ def check_chains(design, settings, masters, chain_path, report):
     listed = [element[3] for index in chains for element in chains[index] if element[1] == "flop"]
     repeated = sorted(name for name, number in Counter(listed).items() if number > 1)
     for label, names in (("flops in more than one chain position", repeated),
-                         ("scan flops in no chain", sorted(flops - set(listed))),
+                         ("scan flops in no chain", sorted(flops - set(listed) - set(unscanned or ()))),
                          ("spare flops in a chain", sorted(spare_flops & set(listed))),
                          ("chain entries that name no scan flop", sorted(set(listed) - scan_flops))):
         if names:
@@ -602,8 +622,44 @@ def check_chains(design, settings, masters, chain_path, report):
                 "%d chains of %d to %d flops from scan_in to scan_out, %d lockup latches"
                 % (len(chains), min(lengths), max(lengths), crossings))
 
+    if unscanned is not None:
+        check_unscanned(design, unscanned, scan_flops, spare_flops, set(listed), pin_net, driver, report)
+
     domains = {element[2] for index in chains for element in chains[index] if element[1] == "flop"}
-    check_spares(design, masters, pin_net, driver, clock_source, domains, report)
+    check_spares(design, masters, pin_net, driver, clock_source, domains, used, report)
+
+
+# Registers left out of the chains must hold their scan enable at 0, so
+# that they load their data in every mode
+def check_unscanned(design, unscanned, scan_flops, spare_flops, chained, pin_net, driver, report):
+    components = design["components"]
+    faults = []
+    for name in sorted(unscanned):
+        if name not in components:
+            faults.append("%s is listed but the layout lacks it" % name)
+            continue
+        if name not in scan_flops:
+            faults.append("%s is a %s, not a scan flop" % (name, components[name]["master"]))
+            continue
+        if name in spare_flops:
+            faults.append("%s is an unused spare flop, which needs no entry" % name)
+            continue
+        if name in chained:
+            faults.append("%s is listed but sits in a chain" % name)
+            continue
+        net = pin_net.get((name, "SE"))
+        source = driver(net) if net else None
+        if source is None or source[0] == "PIN" or \
+                not components[source[0]]["master"].startswith("TIELO"):
+            faults.append("%s SE is on %s, which no TIELO cell drives" % (name, net or "no net"))
+    if faults:
+        detail = "; ".join(faults[:6] + (["%d faults in all" % len(faults)] if len(faults) > 6 else []))
+    elif not unscanned:
+        detail = "no registers listed"
+    else:
+        detail = "; ".join("%s outside the chains with SE tied low (%s)" % (name, unscanned[name])
+                           for name in sorted(unscanned))
+    report.item(not faults, "unscanned flops", detail)
 
 
 # ============================================================================
@@ -614,12 +670,14 @@ SPARE_PREFIX = "spare_"
 TIE_MASTER = re.compile(r"TIE(LO|HI)")
 
 
-def check_spares(design, masters, pin_net, driver, clock_source, domains, report):
+def check_spares(design, masters, pin_net, driver, clock_source, domains, used, report):
     components = design["components"]
-    spares = sorted(name for name in components if name.startswith(SPARE_PREFIX))
+    spares = sorted(name for name in components if name.startswith(SPARE_PREFIX) and name not in used)
     faults = []
 
-    def tied(instance, pin):
+    # Each input is tied by a tie cell of the spare's own island, named with
+    # the same prefix, and scan enable by its TIELO alone
+    def tied(instance, pin, kinds=("tielo", "tiehi")):
         net = pin_net.get((instance, pin))
         if net is None:
             return "%s %s is open or on a supply" % (instance, pin)
@@ -627,14 +685,21 @@ def check_spares(design, masters, pin_net, driver, clock_source, domains, report
         if source is None or source[0] == "PIN" or \
                 not TIE_MASTER.match(components[source[0]]["master"]):
             return "%s %s is on %s, which no tie cell drives" % (instance, pin, net)
+        island = instance.rsplit("_", 2)[0]
+        own = re.fullmatch(re.escape(island) + r"_(tielo|tiehi)_\d+", source[0])
+        level = TIE_MASTER.match(components[source[0]]["master"]).group(1).lower()
+        if not own or own.group(1) != "tie" + level or own.group(1) not in kinds:
+            wanted = " or ".join(kind.upper() for kind in kinds)
+            return "%s %s is tied by %s, not by its island's own %s" % (instance, pin, source[0], wanted)
         return None
 
-    # Flops: data, scan input and scan enable tied, clock from an ungated
-    # leaf of a scan clock
+    # Flops: data and scan input tied, scan enable held at 0, clock from an
+    # ungated leaf of a scan clock
     flops = [name for name in spares if components[name]["master"].startswith("SDFH")]
     clocked = Counter()
     for name in flops:
-        faults += [fault for fault in (tied(name, pin) for pin in ("D", "SI", "SE")) if fault]
+        faults += [fault for fault in (tied(name, "D"), tied(name, "SI"), tied(name, "SE", ("tielo",)))
+                   if fault]
         try:
             port, gate = clock_source(name)
         except CheckError as error:
@@ -666,6 +731,8 @@ def check_spares(design, masters, pin_net, driver, clock_source, domains, report
                   "%s leaves, %d gates with tied inputs, %d tie cells"
                   % (len(spares), len(islands), len(flops), leaves or "no", len(gates),
                      len(spares) - len(flops) - len(gates)))
+    if used and not faults:
+        detail += ", %d used as logic by the change list" % len(used)
     report.item(not faults, "spare cells", detail)
 
 
@@ -678,6 +745,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--south", required=True)
     parser.add_argument("--west", required=True)
+    parser.add_argument("--changes", help="metal-only change list whose connected spares count as logic")
+    parser.add_argument("--unscanned", help="registers left out of the chains, each with its reason")
     arguments = parser.parse_args()
 
     report = Report()
@@ -692,13 +761,18 @@ def main():
             raise CheckError("cells in no LEF: %s" % " ".join(sorted(unknown)[:5]))
         south_order = read_pin_order(arguments.south)
         west_order = read_pin_order(arguments.west)
+        used = set()
+        if arguments.changes:
+            used = used_spares(arguments.changes)
+            require_spares(used, [name for name in design["components"] if name.startswith(SPARE_PREFIX)])
+        unscanned = read_unscanned(arguments.unscanned) if arguments.unscanned else None
 
         core = check_outline(design, settings, arguments.netlist, masters, sites, report)
         check_macros(design, settings, masters, core, report)
         check_pins(design, settings, layers, directions, south_order, west_order, report)
         check_layers(design, settings, layers, report)
-        check_chains(design, settings, masters, arguments.chains, report)
-    except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
+        check_chains(design, settings, masters, arguments.chains, report, used, unscanned)
+    except (CheckError, ChangeListError, OSError, ValueError, KeyError, IndexError) as error:
         report.item(False, "check", "could not run: %s" % error)
 
     print("floorplan and scan check: %s (%d failed)"

@@ -10,6 +10,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from change_list import ChangeListError, require_spares, used_spares
+
 
 class CheckError(Exception):
     pass
@@ -931,9 +933,9 @@ def capture_source(design, index, clocks):
 PLURALS = {"flop": "flops", "latch": "latches", "memory": "memories", "gate": "gates"}
 
 
-def summary_name(group):
+def summary_name(group, logic_spares):
     """A group name with its generate indices replaced by a star."""
-    if group.startswith(SPARE_PREFIX):
+    if group.startswith(SPARE_PREFIX) and group not in logic_spares:
         return SPARE_PREFIX + "*_" + group.rsplit("_", 2)[1] + "_*"
     scope, _, register = group.rpartition(".")
     return (re.sub(r"\[\d+\]", "[*]", scope) + "." if scope else "") + register
@@ -946,6 +948,10 @@ def check(args):
     exceptions = read_exceptions(args.exceptions)
     design = Design(read_netlist(args.netlist), cells, set(args.physical), args.tie)
     failures = []
+    logic_spares = set()
+    if args.changes:
+        logic_spares = used_spares(args.changes)
+        require_spares(logic_spares, [name for name in design.names if name.startswith(SPARE_PREFIX)])
 
     # Clock of every sequential cell
     memo = {}
@@ -977,7 +983,9 @@ def check(args):
 
     # Spare flops load their tied data every cycle on an ungated leaf, so
     # they need no exception entry. A spare clock gate would drive nothing.
-    spares = [index for index in flops if design.names[index].startswith(SPARE_PREFIX)]
+    # A spare that the change list uses is a register like any other.
+    spares = [index for index in flops
+              if design.names[index].startswith(SPARE_PREFIX) and design.names[index] not in logic_spares]
     for index in spares:
         if clocks[index].gate is not None:
             failures.append("spare flop %s is clocked behind the clock gate %s" % (
@@ -1062,6 +1070,9 @@ def check(args):
     functional = len(flops) - len(spares)
     functional_gated = len(gated - set(spares))
     lines.append("  %-30s %6d  %5.1f%%" % ("spare flops", len(spares), 100.0 * len(spares) / len(flops)))
+    if args.changes:
+        lines.append("  %-30s %6d" % ("spare flops used as logic", sum(1 for index in flops
+                                                                      if design.names[index] in logic_spares)))
     lines.append("  %-30s %6d" % ("flops without spares", functional))
     lines.append("  %-30s %6d  %5.1f%%" % ("gated flops without spares", functional_gated,
                                            100.0 * functional_gated / functional if functional else 0.0))
@@ -1080,7 +1091,7 @@ def check(args):
     # Repeated units share one line
     merged = {}
     for group, count, roots, reason in rows:
-        key = (summary_name(group), roots, reason)
+        key = (summary_name(group, logic_spares), roots, reason)
         first, instances, total = merged.get(key, (group, 0, 0))
         merged[key] = (first, instances + 1, total + count)
     lines += ["", "Ungated register groups", ""]
@@ -1100,11 +1111,12 @@ def main():
     parser.add_argument("--physical", nargs="*", default=[], help="masters without logic, such as taps")
     parser.add_argument("--tie", action="append", default=[], help="input port held in the mode, PORT=0|1")
     parser.add_argument("--node-limit", type=int, default=500000, help="decision diagram nodes per flop")
+    parser.add_argument("--changes", help="metal-only change list whose connected spares count as logic")
     args = parser.parse_args()
 
     try:
         lines, failures = check(args)
-    except CheckError as error:
+    except (CheckError, ChangeListError, OSError) as error:
         print("clock gating: %s" % error)
         print("clock gating: FAIL")
         return 2

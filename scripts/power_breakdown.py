@@ -13,6 +13,8 @@ import tomllib
 from collections import Counter, defaultdict
 from pathlib import Path
 
+from change_list import ChangeListError, require_spares, used_spares
+
 
 class BreakdownError(Exception):
     pass
@@ -65,6 +67,7 @@ FLOW_UNITS = {
     "repair":     "other repair buffers (flow)",
     "lockup":     "scan lockup latches (flow)",
     "spare":      "spare cells (flow)",
+    "used_spare": "spare cells used as logic (flow)",
     "physical":   "fillers, taps and ties (flow)",
 }
 SYNTHESIZED_UNIT = "top level, synthesized"
@@ -333,8 +336,9 @@ def read_def(path, masters):
 # Groups and units
 # ============================================================================
 
-def classify(instances, components, masters, clock_drivers, added):
+def classify(instances, components, masters, clock_drivers, added, used):
     macros = set()
+    require_spares(used, [name for name in components if name.startswith("spare_")])
     for name, record in instances.items():
         master = record["master"]
         if name not in components:
@@ -354,7 +358,7 @@ def classify(instances, components, masters, clock_drivers, added):
                 raise BreakdownError("macro %s (%s) has no added figure in power.macro_mw" % (name, master))
             group = "macro"
             macros.add(name)
-        elif name.startswith("spare_"):
+        elif name.startswith("spare_") and name not in used:
             group = "spare"
         elif lef["class"] != "CORE":
             raise BreakdownError("cannot group %s: cell %s is of class %s" % (name, master, lef["class"]))
@@ -381,6 +385,8 @@ def classify(instances, components, masters, clock_drivers, added):
             unit = None
         elif not top:
             unit = re.sub(r"\[\d+\]$", "", name.split(".", 1)[0])
+        elif name in used:
+            unit = FLOW_UNITS["used_spare"]
         elif SYNTHESIZED_NAME.match(name):
             unit = SYNTHESIZED_UNIT
         elif group in ("clock_tree", "spare", "physical"):
@@ -515,6 +521,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the level")
     parser.add_argument("--lef", nargs="+", help="cell and macro LEF files (default: from FLOW_HOME)")
     parser.add_argument("--out", required=True, help="text report; the gate table goes beside it as CSV")
+    parser.add_argument("--changes", help="metal-only change list whose connected spares count as logic")
     arguments = parser.parse_args()
 
     try:
@@ -533,10 +540,11 @@ def main():
         figures = read_report(signoff / "report.json")
         added = read_macro_power(arguments.config)
         components, nets, pin_net, clock_drivers = read_def(arguments.def_path, masters)
-        macros = classify(instances, components, masters, clock_drivers, added)
+        used = used_spares(arguments.changes) if arguments.changes else set()
+        macros = classify(instances, components, masters, clock_drivers, added, used)
         text, gate_rows, matched = tabulate(arguments, instances, masters, nets, pin_net, activity,
                                             figures, added, macros)
-    except BreakdownError as error:
+    except (BreakdownError, ChangeListError, OSError) as error:
         print("power breakdown: could not run: %s" % error, file=sys.stderr)
         return 1
 

@@ -10,6 +10,8 @@ from collections import Counter, defaultdict
 
 import numpy
 
+from change_list import ChangeListError, require_spares, used_spares
+
 
 class CheckError(Exception):
     pass
@@ -72,11 +74,13 @@ def read_components(path):
 # Cells
 # ============================================================================
 
-def classify(components, masters):
+# A spare that the change list uses is logic and no longer a spare of its kind
+def classify(components, masters, used):
     logic = []
     spares = defaultdict(list)
     islands = defaultdict(set)
     area = Counter()
+    require_spares(used, [component[0] for component in components if component[0].startswith(SPARE_PREFIX)])
     for name, master, x, y, orient in components:
         if master not in masters:
             raise CheckError("%s: cell %s is in no LEF" % (name, master))
@@ -94,7 +98,12 @@ def classify(components, masters):
             continue
         area["standard"] += width * height
 
-        if name.startswith(SPARE_PREFIX):
+        if name in used:
+            area["used"] += width * height
+            area["used cells"] += 1
+            if kind == "CORE":
+                logic.append((name, centre))
+        elif name.startswith(SPARE_PREFIX):
             match = SPARE_NAME.match(name)
             if not match:
                 raise CheckError("cannot read the spare name %s" % name)
@@ -121,12 +130,16 @@ def main():
     parser.add_argument("--kinds", nargs="+", required=True, help="spare kinds that every layout must hold")
     parser.add_argument("--max-reach-um", type=float, required=True,
                         help="largest Manhattan distance allowed to the nearest spare of a kind")
+    parser.add_argument("--changes", help="metal-only change list whose connected spares count as logic")
+    parser.add_argument("--report-only", action="store_true",
+                        help="report a kind beyond the bound without failing, as after a change")
     arguments = parser.parse_args()
 
     try:
         masters = read_lefs(arguments.lef)
-        logic, spares, islands, area = classify(read_components(arguments.def_path), masters)
-    except (CheckError, OSError, ValueError) as error:
+        used = used_spares(arguments.changes) if arguments.changes else set()
+        logic, spares, islands, area = classify(read_components(arguments.def_path), masters, used)
+    except (CheckError, ChangeListError, OSError, ValueError) as error:
         print("spare reach: could not run: %s" % error)
         print("spare reach: FAIL")
         return 1
@@ -140,6 +153,7 @@ def main():
     logic_x = numpy.array([centre[0] for _, centre in logic])
     logic_y = numpy.array([centre[1] for _, centre in logic])
     failures = []
+    beyond = []
     print("Spare cells of %s, reach from %d logic cells" % (arguments.def_path, len(logic)))
     print()
     print("  %-8s %8s %6s %10s %6s  %s" % ("kind", "islands", "cells", "reach um", "over", "farthest logic cell"))
@@ -159,8 +173,10 @@ def main():
               % (kind, len(islands[kind]), len(spares[kind]), reach, over, names[farthest],
                  logic_x[farthest], logic_y[farthest], note))
         if reach > arguments.max_reach_um:
-            failures.append("kind %s reaches %.2f um, over the bound of %g um, from %d logic cell%s" % (
-                kind, reach, arguments.max_reach_um, over, "" if over == 1 else "s"))
+            beyond.append((kind, "kind %s reaches %.2f um, over the bound of %g um, from %d logic cell%s" % (
+                kind, reach, arguments.max_reach_um, over, "" if over == 1 else "s")))
+    if not arguments.report_only:
+        failures += [message for _, message in beyond]
 
     # Area share
     count = sum(len(centres) for centres in spares.values())
@@ -171,13 +187,25 @@ def main():
     print("  %-30s %8.1f um2" % ("standard cell area", area["standard"]))
     print("  %-30s %8.2f%%" % ("spare share of that area", 100.0 * area["spare"] / area["standard"]))
     print("  %-30s %8.1f um2" % ("taps and fill, not counted", area["physical"]))
+    if arguments.changes:
+        print("  %-30s %8d cells, %.1f um2" % ("used by the change list", area["used cells"], area["used"]))
+    if beyond:
+        print("  %-30s %s" % ("kinds beyond the bound", " ".join(kind for kind, _ in beyond)))
     print()
 
     if not count:
         failures.append("no spare cells in %s" % arguments.def_path)
     for failure in failures:
         print("spare reach: %s" % failure)
-    print("spare reach: %s (bound %g um)" % ("FAIL" if failures else "PASS", arguments.max_reach_um))
+    if arguments.report_only:
+        for _, message in beyond:
+            print("spare reach: %s, reported only" % message)
+    verdict = "FAIL" if failures else "PASS"
+    if arguments.report_only:
+        print("spare reach: %s (bound %g um, %d kind%s beyond it reported only)" % (
+            verdict, arguments.max_reach_um, len(beyond), "" if len(beyond) == 1 else "s"))
+    else:
+        print("spare reach: %s (bound %g um)" % (verdict, arguments.max_reach_um))
     return 1 if failures else 0
 
 
