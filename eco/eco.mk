@@ -151,8 +151,10 @@ eco-reports:
 	  --top $(DESIGN) --out $(ECO_REPORTS)/masks.txt
 	$(PYTHON) scripts/trunk_spacing.py --def $(ECO_LAYOUT)/final.def --nets $(ECO_LAYOUT)/changed_nets.txt \
 	  --lef $(TECH_LEF) > $(ECO_REPORTS)/trunks.txt
+	$(PYTHON) scripts/trunk_loads.py --def $(ECO_LAYOUT)/final.def --base-spef $(ECO_BASE)/final.spef \
+	  --new-spef $(ECO_LAYOUT)/final.spef >> $(ECO_REPORTS)/trunks.txt
 	$(PYTHON) scripts/compare_eco_timing.py --base-signoff $(ECO_BASE_SIGNOFF) --eco-signoff $(ECO_ROOT)/signoff \
-	  --changed-nets $(ECO_LAYOUT)/changed_nets.txt --changes $(ECO_LIST) --netlist $(ECO_LAYOUT)/final.v \
+	  --changed-nets $(ECO_LAYOUT)/changed_nets.txt --netlist $(ECO_LAYOUT)/final.v \
 	  --liberty $(SLOW_ALL_LIBS) $(MACRO_LIBS) --out $(ECO_REPORTS)/timing.txt
 	$(MAKE) margins SIGNOFF_TIMING=$(ECO_ROOT)/signoff/timing/func BUILD=$(ECO_ROOT)
 	cat $(ECO_REPORTS)/masks.txt $(ECO_REPORTS)/trunks.txt $(ECO_REPORTS)/timing.txt

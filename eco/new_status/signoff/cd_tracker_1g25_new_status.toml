@@ -127,13 +127,17 @@ reason = "snapshot and status words, held from the request until the acknowledge
 # Metal-only change
 # ----------------------------------------------------------------------------
 
-# The change rewires spare cells and routes on M1 to M3 with V1 and V2
-# (the change's own routing settings). Every other mask stays the base's.
+# The change rewires spare cells and routes its nets on M1 to M3 with V1
+# and V2 (the change's own routing settings). Each rerouted net loses its
+# old wires too, which reached up to M5 on this level, so the masks of
+# M2 to M5 and V1 to V4 differ from the base. Every other mask stays the
+# base's. M1 is left out of the list because the new V1 cuts land on the
+# cells' M1 pins, although its drawn shapes stay the base's.
 [frozen]
 start  = "build/base/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "a metal-only change of the signed-off layout of release 1.4 remakes only the masks of M1 to M3, V1 and V2"
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "a metal-only change of the signed-off layout of release 1.4, whose masks of M2 to M5 and V1 to V4 alone are made again"
 
 [[goal]]
 figure = "cells_added"

@@ -22,13 +22,17 @@ gds   = "build/$layout/final.gds"
 # Metal-only change
 # ----------------------------------------------------------------------------
 
-# The change rewires spare cells and routes on M1 to M3 with V1 and V2
-# (the change's own routing settings). Every other mask stays the base's.
+# The change rewires spare cells and routes its nets on M1 to M3 with V1
+# and V2 (the change's own routing settings). Each rerouted net loses its
+# old wires too, which reached up to M6 on this level, so the masks of
+# M2 to M6 and V1 to V5 differ from the base. Every other mask stays the
+# base's. M1 is left out of the list because the new V1 cuts land on the
+# cells' M1 pins, although its drawn shapes stay the base's.
 [frozen]
 start  = "build/base/final.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "a metal-only change of the signed-off layout of release 1.4 remakes only the masks of M1 to M3, V1 and V2"
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "a metal-only change of the signed-off layout of release 1.4, whose masks of M2 to M6 and V1 to V5 alone are made again"
 
 [[goal]]
 figure = "cells_added"
