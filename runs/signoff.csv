@@ -55,3 +55,45 @@ cd_tracker_x4,setup_slack_ns,0.019004
 cd_tracker_x4,synth_cells,58300
 cd_tracker_x4,timed_endpoints,37718
 cd_tracker_x4,wire_length_um,417499
+cd_tracker_new_status,bench_block_cycles,9907
+cd_tracker_new_status,cell_area_um2,7298.37
+cd_tracker_new_status,core_area_um2,18522.4
+cd_tracker_new_status,die_area_um2,19131.9
+cd_tracker_new_status,excepted_endpoints,572
+cd_tracker_new_status,exceptions,9
+cd_tracker_new_status,hold_slack_ns,0.01081
+cd_tracker_new_status,max_delays_ns,10.8888
+cd_tracker_new_status,period_ns,0.8888
+cd_tracker_new_status,power_mw,39.3903
+cd_tracker_new_status,setup_slack_ns,0.019459
+cd_tracker_new_status,synth_cells,42519
+cd_tracker_new_status,timed_endpoints,30946
+cd_tracker_new_status,wire_length_um,313842
+cd_tracker_x4_new_status,bench_block_cycles,5303
+cd_tracker_x4_new_status,cell_area_um2,9797.99
+cd_tracker_x4_new_status,core_area_um2,23357.6
+cd_tracker_x4_new_status,die_area_um2,24041.4
+cd_tracker_x4_new_status,excepted_endpoints,568
+cd_tracker_x4_new_status,exceptions,9
+cd_tracker_x4_new_status,hold_slack_ns,0.012682
+cd_tracker_x4_new_status,max_delays_ns,10.8888
+cd_tracker_x4_new_status,period_ns,0.8888
+cd_tracker_x4_new_status,power_mw,53.7391
+cd_tracker_x4_new_status,setup_slack_ns,0.019004
+cd_tracker_x4_new_status,synth_cells,58320
+cd_tracker_x4_new_status,timed_endpoints,37720
+cd_tracker_x4_new_status,wire_length_um,417546
+cd_tracker_1g25_new_status,bench_block_cycles,9907
+cd_tracker_1g25_new_status,cell_area_um2,7374.14
+cd_tracker_1g25_new_status,core_area_um2,18522.4
+cd_tracker_1g25_new_status,die_area_um2,19131.9
+cd_tracker_1g25_new_status,excepted_endpoints,576
+cd_tracker_1g25_new_status,exceptions,9
+cd_tracker_1g25_new_status,hold_slack_ns,0.012802
+cd_tracker_1g25_new_status,max_delays_ns,10.8
+cd_tracker_1g25_new_status,period_ns,0.8
+cd_tracker_1g25_new_status,power_mw,43.6123
+cd_tracker_1g25_new_status,setup_slack_ns,0.018249
+cd_tracker_1g25_new_status,synth_cells,43337
+cd_tracker_1g25_new_status,timed_endpoints,30948
+cd_tracker_1g25_new_status,wire_length_um,308623
