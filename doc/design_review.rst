@@ -614,3 +614,77 @@ H7    Minor     The abstract comparison partly repeats      The hand-off compare
                 DEF's pins, pin order and outline.          lines that name them and the blockages,     failing case on an abstract
                                                             which the frozen check does not read.       with tap_data[5] moved.
 ====  ========  ==========================================  ==========================================  ==================================
+
+11 Review of the ECO release
+============================
+
+The plan to make FLAGS bit 9 NEW_STATUS a metal-only change of the block,
+the derivative and the grade, in the requirements' form for an ECO (the
+frozen tree as it is, a patch applied to a copy, a change list per level on
+its routed database and a sign-off configuration of its own with a frozen
+table), and to release it as version 1.5, was reviewed once against the
+requirements, the drill, the ECO stage's scripts, the floorplan and clock
+gating checks, the sign-off configurations, the run records of the ECO base
+and release 1.4, and the sign-off command's help. Each finding below is
+covered by the check or run in its row.
+
+====  ========  ==========================================  ==========================================  ==================================
+No.   Severity  Failing case                                Fix                                         Covered by
+====  ========  ==========================================  ==========================================  ==================================
+I1    Serious   Counted as logic, an unscanned spare flop   The flop stays out of the chains at every   The floorplan and scan check of
+                fails the chain check, while a stitched     level, listed with its reason in the        each ECO (runs 44 and 45) with
+                one fails the tie rule, and a clk_ring      level's unscanned file, with scan enable    the listed register, the shift
+                flop among clk_core flops needs a lockup    held low by its island's TIELO. The         simulation on the base chains,
+                latch that metal cannot add.                check takes the used flop from the change   and the failing cases of the
+                                                            list and fails on an unlisted one.          unlisted flop and of SE on TIEHI.
+
+I2    Serious   NEW_STATUS holds on the ungated clk_ring,   The ECO's gating check reads the base's     The ECO's gating check (runs 44
+                and an exception for its instance in the    list followed by the level's own entry,     and 45), its failure without the
+                base's list would match an unused spare     and the base's file stays as it is.         entry, and the base list's
+                on every base and fail there as stale.                                                  failure with it (stale entry).
+
+I3    Serious   Nothing held a rebuilt base to release      Release 1.4's checksums of each level       The base check in every ECO run,
+                1.4's masks, so a routing setting for the   (DEF, GDS, netlist, SPEF and hand-off       its stop on a changed hand-off
+                change in the common settings would lay     views) are committed, and make compares     file, and the frozen check of
+                every base out again and both sign-offs     the base with them before the ECO stage.    each ECO against the masks that
+                would still pass.                           The change's layers stay in its own         its nets never reached.
+                                                            routing file, and the frozen table names
+                                                            every mask left alone.
+
+I4    Serious   The ECO stage's outputs depend only on      Each ECO's checksums were written after     The checksum comparison of run
+                the base, the list and the scripts, so a    its first run, its folders and copy were    44 against run 43 (runs/, record
+                second sign-off in the same folder would    deleted, and it was run again; the views    of release 1.5).
+                re-read the first ECO.                      were committed only once every checksum
+                                                            was equal.
+
+I5    Minor     Dropping the grade's mutants from CI        CI applies the patch to a copy and runs     CI's recorded wall time (run 46).
+                would remove a check.                       its model checks once and its bench for
+                                                            the block and the derivative. The grade's
+                                                            copy is the block's RTL with the same
+                                                            patch.
+
+I6    Minor     No disk figure existed for an ECO           Disk use was sampled during the first       The disk figures of runs 43 and
+                sign-off.                                   ECO runs, and every ECO builds under        44 in runs/.
+                                                            build/eco, outside the bases' folders,
+                                                            after the bases in ``make signoff``.
+
+I7    Minor     The lock check has nothing to compare in    The copy step refuses a patch that          That refusal on a patch that
+                a copy, so a patch could change a limit     touches tb/ or a limits file.               changes tb/run_bench.sh.
+                unseen.
+
+I8    Minor     A used gate may push a kind's reach past    The reach after the change is reported      The reach figures of each ECO
+                30 um.                                      per kind, with the kinds beyond the bound   (run 44).
+                                                            named, as the room for a further change.
+
+I9    Minor     The expected failure on the base accepted   Every failed item must name the read of     The changed bench on each base
+                any gate-level failure.                     register 0x11.                              (runs 44 and 45).
+
+I10   Minor     The test patterns change either way,        The integration notes list the changed      Integration notes, section 15.
+                since a chain flop captures bit 9 of the    capture of read_value[9] and the untested
+                read value.                                 faults for the top.
+
+I11   Minor     The first plan withheld the release on a    A level whose change missed after three     The pending list and the README
+                single miss.                                attempts would stay listed with its best    at release 1.5.
+                                                            figure, and its README row would keep
+                                                            release 1.4 as the one to integrate.
+====  ========  ==========================================  ==========================================  ==================================

@@ -242,6 +242,34 @@ Open for the grade: its macro timing, power and IR drop rest on
 typical-only macro views as the block's do, and its spare islands have not
 been exercised by a change, since the drill runs on the block.
 
+## ECO new_status (release 1.5, in progress)
+
+FLAGS bit 9 NEW_STATUS is made as a metal-only ECO of all three levels
+(eco/new_status/README.rst): a patch applied to a project copy, one change
+list per level on its release 1.4 routed database, and a sign-off
+configuration per level. `make eco-signoff-level LEVEL=L` holds the base to
+release 1.4's checksums (eco/release_1.4), and `make signoff` runs the three
+ECOs after the three bases. `make drill` is retired; its change became the
+block's change list, and its record stays in runs/.
+
+Done at commit b985887 (runs 43 and 44, whose record is not yet written):
+every ECO sign-off passed all checks but rebuilt, for want of the committed
+views, with 0 cells added, removed, resized or moved and 17 nets rerouted at
+each level; the changed bench failed on each base at the read of FLAGS
+(0x11); and run 44, from deleted ECO folders and copies, wrote every
+checksum of run 43 again (DEF, GDS, netlist, SPEF, views and the copy's
+synthesized netlist). The changed layouts' abstracts and SS and FF models
+are committed under `views/` from run 44.
+
+Open: the sign-off of each ECO with the release bars and the committed
+views, the run record, the specification and integration sections of the
+change, the runs table, CI's wall time with the copy's bench, and the clean
+rebuild of the release. The rerouted nets lose their old wires, so the masks
+of M2 to M6 and V1 to V5 (M2 to M5 and V1 to V4 for the grade) differ from
+release 1.4's, and the derivative's and the grade's change wires lie within
+the clock trunks' spacing at 5 and 7 shapes. Release 1.4 stays the one to
+integrate.
+
 ## Release 1.4
 
 Version 1.4 adds the grade cd_tracker_1g25 to the block and the derivative
@@ -561,5 +589,5 @@ margins by unit from the last sign-off run), and `make signoff` (for each
 level the whole flow, the hand-off views, the whole sign-off with its faults
 check, the own checks and the margins, outside CI), `make spare-reach`,
 `make metal-eco` (a change list on a level's routed database) and
-`make drill` (the drill change of the block, in build/drill, with its own
-sign-off). `build/` holds every result and is not committed.
+`make eco-signoff-level` (a level's metal-only ECO in build/eco, with its
+own sign-off; `make drill` is retired). `build/` holds every result and is not committed.
