@@ -53,7 +53,8 @@ The block asks for a block with a one-cycle pulse on tap_req. The filter then
 sends 64 beats of 8 samples per polarization; beat b carries samples 8b to 8b+7
 in lanes 0 to 7. A beat is taken in a cycle with tap_valid and tap_ready both
 high. Beats may have gaps. tap_last marks beat 63. The filter's request latency
-R, from tap_req to the first beat, is at most 32 cycles.
+R, from tap_req to the first beat, is at most 32 cycles, and a beat in the cycle
+of tap_req is the block's first.
 
 tap_ready is high whenever the core is out of reset, so a beat is never held
 off. Beats that do not belong to a requested block are taken and discarded.
@@ -69,16 +70,17 @@ Case                                Outcome
 =================================== ================================================================
 Beat with no request outstanding    Discarded; STRAY_BEAT
 tap_last before the 64th beat       Block discarded at that beat; a new request follows; LAST_MISPLACED
-No tap_last on the 64th beat        Block discarded; beats discarded up to and including the next
-                                    tap_last; a new request follows; LAST_MISPLACED
+No tap_last on the 64th beat        Block discarded; beats discarded without STRAY_BEAT up to and
+                                    including the next tap_last; a new request follows;
+                                    LAST_MISPLACED
 =================================== ================================================================
 
 3 Coefficient write and setting
 ===============================
 
 After each loop update the block writes the filter's shadow coefficient table
-for the new setting, 256 rows of four coefficients in rows 0 to 255, one row a
-cycle with coef_valid high. Row a holds bins 4a to 4a+3 in lanes 0 to 3.
+for the new setting, 256 rows of four coefficients in rows 0 to 255, in
+ascending order in 256 consecutive cycles with coef_valid high. Row a holds bins 4a to 4a+3 in lanes 0 to 3.
 Coefficient k is exp(-j 2 pi P / 2^28) with P = (4 s k'^2) mod 2^28, where s is
 the setting and k' = k for k < 512, else k - 1024, computed by the lookup of the
 cd_tracker design specification, section 5.
@@ -92,7 +94,8 @@ The next tap_req follows the acknowledge, so every block is filtered with the
 committed table. No coefficient row is written while setting_valid is high.
 
 setting_ack while setting_valid is low has no effect and sets STRAY_ACK, except
-in the first 256 cycles after a core reset, where it is ignored without a flag.
+in the window after a core reset that section 5.1 gives, where it is ignored
+without a flag.
 An acknowledge later than W only delays the next request.
 
 4 Register ring
@@ -119,7 +122,8 @@ takes a beat as a header only after an idle beat. A write frame for this node
 writes the register after beat 5 and passes on unchanged. A read frame for this
 node passes on with beats 2 to 5 replaced by the register's value, taken when
 beat 1 arrives. A frame that loses ring_in_valid before beat 5 is abandoned and
-writes nothing. Writes to status or unused registers do nothing; reads of unused
+writes nothing. The data beats that an abandoned read for this node does carry
+hold the register's bytes. Writes to status or unused registers do nothing; reads of unused
 registers return 0. A frame for another node passes unchanged.
 
 4.2 Registers
@@ -150,7 +154,8 @@ Address Name            Type Reset        Content
 ======= =============== ==== ============ ==========================================================
 
 The flags below describe the last completed block. Bits 5 to 7 collect events
-since the previous status transfer.
+since the previous status transfer. Events that the core has collected but not
+yet sent are cleared by a core reset and never reach the ring.
 
 === ===================== ==================================================================
 Bit Name                  Set when
@@ -170,51 +175,67 @@ Bit Name                  Set when
 ------------------------------------
 
 The core takes a snapshot of the configuration registers, SETTING and COMMITTED
-over a handshake that repeats continuously, about every 100 ns. It uses the
-newest snapshot at the start of each block, so a register write during a block
-takes effect at the next block, and a write reaches the core at most about
-200 ns after beat 5. Registers written by separate frames may reach the core in
+every 6 clk_ring cycles. A block uses the newest snapshot that the core holds 3
+clk_core cycles before its tap_req, so a register write during a block takes
+effect at the next block. A write reaches the core at most 70 ns after beat 5
+of its frame. Registers written by separate frames may reach the core in
 separate blocks.
 
 After each commit the core sends SETTING, the three costs, BLOCK_COUNT and
-FLAGS bits 0 to 7 to the ring, where all of them change at one clk_ring edge.
+FLAGS bits 0 to 7 to the ring, where all of them change at one clk_ring edge,
+within 4 clk_ring cycles of setting_ack while the node is out of reset.
 A read that straddles an update can mix blocks across registers; BLOCK_COUNT
 read before and after tells.
 
 5 Resets
 ========
 
+Each reset acts only at edges of its domain's clock. The clock must run while
+the reset pin is low, for at least three of its edges, and the filter must take
+no coefficient row or setting from the block until the block's core reset has
+acted. A domain is in reset from the third edge of its clock after the pin
+falls through the second edge after it rises. No port of the domain takes a
+transfer in reset, and transfers at the first two edges after the fall still
+complete.
+
 5.1 Core reset
 --------------
 
-While rst_core_n is low, and for two clk_core edges after it rises, the core is
-in reset. tap_req, tap_ready, coef_valid and setting_valid are low, and no beat
-or acknowledge is taken. A request or commit in progress is abandoned. After
-the reset the core:
+In reset, tap_req, tap_ready, coef_valid and setting_valid are low, and a
+request or commit in progress is abandoned. Counted from the first clk_core
+edge out of reset, the core:
 
 1. writes zeros to both history macros and clears the loop's history;
-2. for 256 cycles takes and discards every beat and ignores setting_ack, so that
-   a block requested before the reset and a commit made before it have ended;
-   if the last beat discarded lacked tap_last, it goes on discarding up to and
+2. takes and discards every beat without a flag at the first 257 edges, and
+   ignores setting_ack at the first 255, so that a block requested before the
+   reset and a commit made before it have ended; if the last beat discarded
+   lacked tap_last, it goes on discarding, without STRAY_BEAT, up to and
    including a beat with tap_last;
 3. waits for a snapshot taken after the reset with ENABLE set;
 4. takes the start setting: SETTING if COMMITTED is set, else INITIAL_SETTING;
 5. writes the whole coefficient table for it and commits it on setting_valid and
-   setting_ack, which also repairs a table that the reset cut short;
-6. only then requests the first block.
+   setting_ack, which also repairs a table that the reset cut short; the status
+   sent after this commit carries the start setting, costs of 0, BLOCK_COUNT 0
+   and FLAGS bits 0 to 4 clear;
+6. requests the first block.
 
-BLOCK_COUNT restarts at 1 with the first block. The ring domain is not
-affected.
+Steps 3 to 5 do not wait for the discard of step 2 to end. Only the request of
+step 6 waits for it. BLOCK_COUNT restarts at 1 with the first block. The ring
+domain is not affected.
 
 5.2 Ring reset
 --------------
 
-While rst_ring_n is low, and for two clk_ring edges after it rises, the node is
-in reset: the registers return to their reset values, frames pass unchanged and
+In reset the registers return to their reset values, frames pass unchanged and
 unanswered, and no register is written. After the reset the node takes a header
-only after an idle beat. The core is not affected until it takes the next
-snapshot, which carries the reset values: with ENABLE clear the core stops at
-the next block boundary, and a later core reset starts from INITIAL_SETTING.
+only after an idle beat.
+
+No status transfer completes while the node is in reset. The core therefore
+stops after its first or second commit in the reset, until the node leaves it.
+The held statuses then land in order and set COMMITTED again. The next snapshot
+carries the reset values, so with ENABLE clear the core stops at the next block
+boundary, and a later core reset starts from SETTING if a held status landed,
+else from INITIAL_SETTING.
 
 5.3 Requests that meet
 ----------------------

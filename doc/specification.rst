@@ -323,6 +323,18 @@ start of a block whose AVERAGING, OFFSET, RADIUS or OVERLAP differs from the
 previous block's. After a core reset both history macros are also written with
 zeros. An entry is counted only once it has been written after the restart.
 
+8.5 Settling range
+------------------
+
+With the reset values of the registers, the reference model settles within
+about 25 blocks from residuals of up to 300 units either way for a QPSK signal
+at 2 samples per symbol with a raised-cosine spectrum of roll-off 0.2, the
+channel of the model checks. A signal that fills the band, such as QPSK at 1
+sample per symbol, keeps the curvature sum at zero or below, so every step is
+the full STEP_LIMIT of 256 units, four times the trial offset, and the loop
+runs away from a residual of 80 units. With STEP_LIMIT at 16 the same signal
+settles from residuals of up to 120 units.
+
 9 Block sequence and cycle budget
 =================================
 
@@ -507,8 +519,8 @@ the tap handshake, then tap lanes 0 and 1 with coefficient lane 0, tap lanes 2
 and 3 with coefficient lane 1, coefficient valid and address in the middle,
 and the remaining lanes in the same pattern. Each coefficient lane thus sits
 between the two tap lanes of the filter's matching pair of sample lanes. Over
-the 164 um between the corner spaces the pins stand 0.42 um apart on average,
-alternating between M5 and M7 (0.85 um apart on each layer). The 47 west pins
+the 166.32 um between the corner spaces the pins stand 0.431 um apart,
+alternating between M5 and M7 (0.862 um apart on each layer). The 47 west pins
 alternate between M4 and M6 below the bank band. North and east carry no pins,
 and no signal pin lies on M8 or M9.
 
