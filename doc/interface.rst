@@ -52,9 +52,9 @@ drives 4 fF. All clk_core ports are sampled and launched on the rising edge.
 The block asks for a block with a one-cycle pulse on tap_req. The filter then
 sends 64 beats of 8 samples per polarization; beat b carries samples 8b to 8b+7
 in lanes 0 to 7. A beat is taken in a cycle with tap_valid and tap_ready both
-high. Beats may have gaps. tap_last marks beat 63. The filter's request latency
-R, from tap_req to the first beat, is at most 32 cycles, and a beat in the cycle
-of tap_req is the block's first.
+high. Beats may have gaps of up to 63 cycles. tap_last marks beat 63. The
+filter's request latency R, from tap_req to the first beat, is at most 32
+cycles, and a beat in the cycle of tap_req is the block's first.
 
 tap_ready is high whenever the core is out of reset, so a beat is never held
 off. Beats that do not belong to a requested block are taken and discarded.
@@ -71,8 +71,8 @@ Case                                Outcome
 Beat with no request outstanding    Discarded; STRAY_BEAT
 tap_last before the 64th beat       Block discarded at that beat; a new request follows; LAST_MISPLACED
 No tap_last on the 64th beat        Block discarded; beats discarded without STRAY_BEAT up to and
-                                    including the next tap_last; a new request follows;
-                                    LAST_MISPLACED
+                                    including the next tap_last, or until 64 cycles pass without a
+                                    beat; a new request follows; LAST_MISPLACED
 =================================== ================================================================
 
 3 Coefficient write and setting
@@ -210,7 +210,7 @@ edge out of reset, the core:
    ignores setting_ack at the first 255, so that a block requested before the
    reset and a commit made before it have ended; if the last beat discarded
    lacked tap_last, it goes on discarding, without STRAY_BEAT, up to and
-   including a beat with tap_last;
+   including a beat with tap_last, or until 64 cycles pass without a beat;
 3. waits for a snapshot taken after the reset with ENABLE set;
 4. takes the start setting: SETTING if COMMITTED is set, else INITIAL_SETTING;
 5. writes the whole coefficient table for it and commits it on setting_valid and

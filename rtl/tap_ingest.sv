@@ -104,6 +104,8 @@ module tap_ingest (
     // After a reset every beat is dropped for the settling window and then up
     // to a tap_last, if the last dropped beat was inside a block (open). A
     // block that misses its tap_last is dropped the same way (discarding).
+    // Either drop also ends after 64 cycles without a beat, because a filter
+    // that has sent its 64 beats sends nothing more until the next request.
     logic       flushing;
     logic       open;
     logic       receiving;
@@ -113,10 +115,38 @@ module tap_ingest (
     logic       open_next;
     logic       take_beat;
     logic       final_beat;
+    logic       quiet_end;
 
     assign open_next  = beat_q ? ~last_q : open;
     assign take_beat  = beat_q & receiving;
     assign final_beat = beat_count == 6'd63;
+
+    // ------------------------------------------------------------------------
+    // Cycles without a beat
+    // ------------------------------------------------------------------------
+
+    logic       quiet_clk;
+    logic       quiet_count_enable;
+    logic [5:0] quiet_count;
+
+    assign quiet_end          = ~beat_q & (quiet_count == 6'd63);
+    assign quiet_count_enable = beat_q | ((flushing | discarding) & ~quiet_end);
+
+    clock_gate u_quiet_gate (
+        .clk         (clk),
+        .enable      (quiet_count_enable),
+        .reset       (reset),
+        .test_enable (test_enable),
+        .gated_clk   (quiet_clk)
+    );
+
+    always_ff @(posedge quiet_clk) begin
+        if (reset | beat_q) begin
+            quiet_count <= '0;
+        end else begin
+            quiet_count <= quiet_count + 6'd1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -127,7 +157,7 @@ module tap_ingest (
         end else begin
             if (flushing) begin
                 open     <= open_next;
-                flushing <= window_q | open_next;
+                flushing <= window_q | (open_next & ~quiet_end);
             end
 
             // The request counts from the cycle in which tap_req is seen
@@ -139,7 +169,7 @@ module tap_ingest (
 
             if (take_beat & final_beat & ~last_q) begin
                 discarding <= 1'b1;
-            end else if (beat_q & last_q) begin
+            end else if ((beat_q & last_q) | quiet_end) begin
                 discarding <= 1'b0;
             end
         end
@@ -188,7 +218,7 @@ module tap_ingest (
             last_misplaced <= 1'b0;
         end else begin
             block_done     <= take_beat & final_beat & last_q;
-            block_failed   <= early_last | (discarding & beat_q & last_q);
+            block_failed   <= early_last | (discarding & ((beat_q & last_q) | quiet_end));
             stray_beat     <= stray;
             last_misplaced <= early_last | missing_last;
         end

@@ -34,7 +34,8 @@ module bulk_filter_model (
     localparam logic [7:0] KIND_ACK      = 8'hA0;
     localparam logic [7:0] KIND_TABLE    = 8'hB0;
 
-    localparam int MODE_NORMAL = 0;
+    localparam int MODE_NORMAL       = 0;
+    localparam int MODE_MISSING_LAST = 3;
 
     localparam int FIRST_BEAT = 1;
     localparam int FIRST_ACK  = 2;
@@ -413,6 +414,10 @@ module bulk_filter_model (
                     trace($sformatf("block %0d ends after %0d beats", delivery_number, beats_accepted));
                     delivery_active = 1'b0;
                     if (delivery_mode == MODE_NORMAL && !delivery_cut) awaiting_commit = 1'b1;
+                end else if (delivery_mode == MODE_MISSING_LAST && beat_index == 64) begin
+                    // A block whose 64th beat lacks tap_last, after which the filter is silent
+                    trace($sformatf("block %0d ends after 64 beats without tap_last", delivery_number));
+                    delivery_active = 1'b0;
                 end
             end
         end

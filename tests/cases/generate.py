@@ -28,7 +28,8 @@ import cd_tracker_model as model  # noqa: E402
 #
 #   kind  op    fields
 #   D0          a tap block, b latency tap_req to first beat, c mode | last beat << 8 | idle
-#               cycles after each beat << 16, d seed of random gaps
+#               cycles after each beat << 16, d seed of random gaps; mode 3 ends the delivery
+#               after 64 beats without tap_last, and the filter then stays silent
 #   A0          b latency setting_valid to setting_ack, kept when a core reset cuts the commit short
 #   B0          b setting of the next table write; with d 1, b if the status transfer cut by
 #               a core reset was lost and c if the ring took it (see op 16)
@@ -94,6 +95,7 @@ OP_END = 0x3F
 MODE_NORMAL = 0
 MODE_EARLY_LAST = 1
 MODE_LATE_LAST = 2
+MODE_MISSING_LAST = 3
 
 READ_ANSWERED = 0
 READ_UNANSWERED = 1
@@ -510,10 +512,12 @@ class Run:
         self.ring_reset_model()
         self.core_reset_model(False)
 
-    def cut_block(self, stage, data=0, latency=1, ack_latency=1, low=20, options=0, both=False, pace=0):
+    def cut_block(self, stage, data=0, latency=1, ack_latency=1, low=20, options=0, both=False, pace=0,
+                  mode=MODE_NORMAL):
         """A block cut short by a reset at the given stage."""
         config = self.config()
-        self.deliver(data, latency, pace=pace)
+        last_beat = NO_BEAT if mode == MODE_MISSING_LAST else 63
+        self.deliver(data, latency, mode, last_beat, pace=pace)
         discarded = stage in ("request", "ingest")
         if stage == "request":
             self.command(OP_WAIT_REQUEST, a=self.requests, b=2)
@@ -697,6 +701,14 @@ def run_resets(pool):
     # startup commit would otherwise let the first request out
     run.cut_block("request", data=14, latency=8, low=20, pace=12)
     run.run_block(15, check_status=False)
+
+    # No tap_last on any beat and a silent filter after the 64th, with the
+    # last beat after the first 256 cycles and then inside them: the discard
+    # ends 64 cycles after the last beat, or with the 256 cycles
+    run.cut_block("ingest", data=13, latency=4, low=20, pace=12, mode=MODE_MISSING_LAST)
+    run.run_block(12, check_status=False)
+    run.cut_block("ingest", data=11, latency=2, low=20, mode=MODE_MISSING_LAST)
+    run.run_block(10, check_status=False)
 
     # During ingest, with an acknowledge in the first cycle after the reset
     run.cut_block("ingest", data=4, latency=2, low=40, options=FIRST_ACK, ack_latency=9)
@@ -931,6 +943,10 @@ def run_protocol(pool):
     run.bad_delivery(MODE_EARLY_LAST, 62, data=8, latency=20)
     run.run_block(9)
     run.bad_delivery(MODE_LATE_LAST, 64, data=10, gaps=0x77)
+    run.run_block(9, latency=3)
+
+    # No tap_last on the 64th beat, and no beat after it
+    run.bad_delivery(MODE_MISSING_LAST, NO_BEAT, data=10, gaps=0x3D)
     run.run_block(11, latency=32, ack_latency=256, during=lambda: (
         run.command(OP_WAIT_BEAT, a=run.requests, b=64, c=200), run.stray_beat(0), run.stray_ack(),
         run.stray_beat(1)))
