@@ -108,7 +108,6 @@ include tools/tools.mk
 include tools/sim.mk
 -include flow/layout.mk
 include flow/metal_eco.mk
-include eco/eco.mk
 
 .PHONY: all synth bench early equivalence model-checks ci ci-level ci-grade signoff signoff-level signoff-own-checks clean
 
@@ -178,13 +177,11 @@ model-checks:
 
 # What CI runs at every landing: the model checks, then at each level the
 # bench with its mutants and the flow through placement with its
-# constraint, supply, floorplan, scan and equivalence checks, and last the
-# ECO's patch on a copy with its model checks and bench
+# constraint, supply, floorplan, scan and equivalence checks
 ci: check-tools
 	$(MAKE) model-checks
 	$(foreach level,$(CI_LEVELS),$(MAKE) ci-level LEVEL=$(level) &&) true
 	$(foreach level,$(CI_GRADES),$(MAKE) ci-grade LEVEL=$(level) &&) true
-	$(MAKE) eco-ci
 
 ci-level:
 	$(MAKE) xcheck
@@ -225,12 +222,10 @@ level-constraints:
 # Every level in turn: the whole flow to GDS, the hand-off views, the whole
 # sign-off, then the project's own checks. A level's result is its sign-off
 # verdict once its views and own checks have run, and every level runs
-# whatever an earlier one gave. The ECOs follow once every base is built, so
-# that no base's faults copy an ECO's folders.
+# whatever an earlier one gave.
 signoff:
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-level LEVEL=$$level || status=1; done; \
-	for level in $(LEVELS); do $(MAKE) eco-signoff-level LEVEL=$$level || status=1; done; \
 	exit $$status
 
 # The views are built ahead of the sign-off, whose rebuilt check compares

@@ -6,7 +6,8 @@
 # project, and a change list per level, applied by the metal-only ECO stage
 # to that level's signed-off routed database. The frozen tree and its build
 # stay as they are. Each ECO of a level builds into build/eco/LEVEL, outside
-# the level's own build folder.
+# the level's own build folder. The Makefile includes this file only at commit
+# bbe8438, whose layouts are those of the change lists in eco/new_status.
 ECO_NAME     ?= new_status
 ECO_SOURCE   := eco/$(ECO_NAME)
 ECO_LEVEL    := $(LEVEL)_$(ECO_NAME)

@@ -110,5 +110,9 @@ the changed RTL in it, applies the change list with the metal-only ECO stage,
 writes the hand-off views, signs the changed level off in the copy, runs the
 changed bench on the base layout (where it must fail at the read of FLAGS),
 runs the project's own checks on the changed layout, and writes the reports
-of masks, trunks and timing against the base. ``make signoff`` runs it for
-every level after the three bases.
+of masks, trunks and timing against the base.
+
+The change lists and the base checksums belong to release 1.4's layouts. The
+tap ingest change that followed laid every level out again, so the Makefile no
+longer includes eco/eco.mk, and neither ``make signoff`` nor CI runs this ECO.
+Every file here runs at commit bbe8438, with the Makefile of that commit.
