@@ -121,32 +121,9 @@ module tap_ingest (
     assign take_beat  = beat_q & receiving;
     assign final_beat = beat_count == 6'd63;
 
-    // ------------------------------------------------------------------------
-    // Cycles without a beat
-    // ------------------------------------------------------------------------
-
-    logic       quiet_clk;
-    logic       quiet_count_enable;
-    logic [5:0] quiet_count;
-
-    assign quiet_end          = ~beat_q & (quiet_count == 6'd63);
-    assign quiet_count_enable = beat_q | ((flushing | discarding) & ~quiet_end);
-
-    clock_gate u_quiet_gate (
-        .clk         (clk),
-        .enable      (quiet_count_enable),
-        .reset       (reset),
-        .test_enable (test_enable),
-        .gated_clk   (quiet_clk)
-    );
-
-    always_ff @(posedge quiet_clk) begin
-        if (reset | beat_q) begin
-            quiet_count <= '0;
-        end else begin
-            quiet_count <= quiet_count + 6'd1;
-        end
-    end
+    // A drop never overlaps a block, so the beat count, reset by each dropped
+    // beat, counts the cycles without a beat while it goes on
+    assign quiet_end = ~beat_q & final_beat;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -178,7 +155,7 @@ module tap_ingest (
     logic count_clk;
     logic count_load;
 
-    assign count_load = request_q | take_beat;
+    assign count_load = request_q | beat_q | ((flushing | discarding) & ~quiet_end);
 
     clock_gate u_count_gate (
         .clk         (clk),
@@ -189,7 +166,7 @@ module tap_ingest (
     );
 
     always_ff @(posedge count_clk) begin
-        if (reset | request_q) begin
+        if (reset | request_q | (beat_q & ~receiving)) begin
             beat_count <= '0;
         end else begin
             beat_count <= beat_count + 6'd1;
