@@ -170,6 +170,15 @@ repair_design
 repair_timing -setup -setup_margin $eco_recovery_setup_margin -skip_pin_swap
 
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Scan enable is constant in both modes, so the repairs above pass its tree
+# by, but the sign-off bounds its slew on the routed wires. The placement
+# stage built the tree on placement estimates, so it is repaired again here
+# with the case lifted.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+
 detailed_placement
 check_placement
 global_route -end_incremental
