@@ -436,7 +436,10 @@ register with a reset sees it.
 11.1 Clock trees
 ----------------
 
-Each clock has its own tree from its west-edge port. The macros' clock pins
+Each clock has its own tree from its west-edge port. Its leaves drive
+clusters of up to 64 registers, the most that a leaf may drive at the slew
+aim, because the tree builder's own cluster size left many leaves with a few
+registers each (runs/, run 46). The macros' clock pins
 hang on the register tree of clk_core, three levels below the port, so that
 the banks are clocked a little ahead of their registers, which their one-cycle
 paths allow and which saves hold buffers at the bank inputs. The trunks carry
@@ -905,15 +908,16 @@ The margins of the step and the repairs around it are given below.
 Stage                           Setup repair Recovery     Hold repair
 =============================== ============ ============ ============
 Clock tree, placement estimates 15 ps        15 ps        10 ps
-Repair round, extracted wires   25 ps        15 ps        10 ps
+Repair round, extracted wires   25 ps        10 ps        10 ps
 =============================== ============ ============ ============
 
 The placement estimates read setup about 8 ps worse than the routed wires
 (release 1.2's block, 28 to 30 ps after the tree against 38 ps routed), so
 the tree stage's margins leave room for routing. In the repair round the
-recovery margin holds the 5 ps of setup room and 10 ps for the reroute of the
-cells that it resizes, and the flow's extraction reads setup about 7 ps worse
-than the sign-off's, so the base keeps well over its room. The flow's
+recovery margin holds the 5 ps of setup room and 5 ps for the reroute of the
+cells that it resizes, which cost 2.3 to 4.7 ps in the first layouts of the
+tap ingest change (runs/, run 45), and the flow's extraction reads setup
+about 7 ps worse than the sign-off's, so the base keeps well over its room. The flow's
 extraction read hold up to 3.7 ps better than the sign-off's (the
 derivative of release 1.2, 10.7 ps against 7.0 ps at FF), so the hold margin
 of 10 ps holds the 5 ps room with that error.

@@ -76,6 +76,7 @@ set_max_transition -clock_path $clock_max_slew [all_clocks]
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
+  -sink_clustering_size $clock_sink_cluster_size \
   -apply_ndr none
 
 foreach {iterm net} $macro_clocks {

@@ -184,6 +184,12 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_wire_layer   M5
 set clock_max_slew     55
+
+# Sinks of a leaf cluster. The tree builder's own size leaves many leaves
+# with a few registers each; clusters filled to the 64 pins that a leaf may
+# drive at the slew aim take about a quarter fewer tree cells.
+set clock_sink_cluster_size 64
+
 set clock_trunk_rule   clock_trunk
 set macro_clock_pins   {rclk wclk clk}
 set macro_clock_gate   ICGx4_ASAP7_75t_L
@@ -217,9 +223,10 @@ set eco_hold_margin    10
 
 # Slack that threshold and size recovery leaves on every path it changes,
 # after the tree and again on extracted wires. The routed margin holds the
-# ECO room of 5 ps and 10 ps for the reroute of the cells it resizes.
+# ECO room of 5 ps and 5 ps for the reroute of the cells it resizes, which
+# took 2.3 to 4.7 ps of it in the layouts of the tap ingest change.
 set recovery_setup_margin     15
-set eco_recovery_setup_margin 15
+set eco_recovery_setup_margin 10
 
 # Slew bound of a recovered cell's nets, 10% under the SS libraries' limit
 # of 320 ps, since the sign-off read slews up to 3% above the flow's

@@ -29,4 +29,4 @@ set eco_hold_margin    10
 # ============================================================================
 
 set recovery_setup_margin     15
-set eco_recovery_setup_margin 15
+set eco_recovery_setup_margin 10
