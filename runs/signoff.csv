@@ -14,19 +14,19 @@ cd_tracker,synth_cells,42450
 cd_tracker,timed_endpoints,30944
 cd_tracker,wire_length_um,310587
 cd_tracker_1g25,bench_block_cycles,9907
-cd_tracker_1g25,cell_area_um2,7374.14
+cd_tracker_1g25,cell_area_um2,7385.5
 cd_tracker_1g25,core_area_um2,18522.4
 cd_tracker_1g25,die_area_um2,19131.9
 cd_tracker_1g25,excepted_endpoints,576
 cd_tracker_1g25,exceptions,9
-cd_tracker_1g25,hold_slack_ns,0.012802
+cd_tracker_1g25,hold_slack_ns,0.013219
 cd_tracker_1g25,max_delays_ns,10.8
 cd_tracker_1g25,period_ns,0.8
-cd_tracker_1g25,power_mw,43.6123
-cd_tracker_1g25,setup_slack_ns,0.018249
-cd_tracker_1g25,synth_cells,43363
+cd_tracker_1g25,power_mw,43.7176
+cd_tracker_1g25,setup_slack_ns,0.012475
+cd_tracker_1g25,synth_cells,43252
 cd_tracker_1g25,timed_endpoints,30946
-cd_tracker_1g25,wire_length_um,308563
+cd_tracker_1g25,wire_length_um,316860
 cd_tracker_1g25_new_status,bench_block_cycles,9907
 cd_tracker_1g25_new_status,cell_area_um2,7374.14
 cd_tracker_1g25_new_status,core_area_um2,18522.4
