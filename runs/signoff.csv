@@ -70,19 +70,19 @@ cd_tracker_new_status,synth_cells,42519
 cd_tracker_new_status,timed_endpoints,30946
 cd_tracker_new_status,wire_length_um,313842
 cd_tracker_x4,bench_block_cycles,5303
-cd_tracker_x4,cell_area_um2,9797.99
+cd_tracker_x4,cell_area_um2,9804.28
 cd_tracker_x4,core_area_um2,23357.6
 cd_tracker_x4,die_area_um2,24041.4
 cd_tracker_x4,excepted_endpoints,568
 cd_tracker_x4,exceptions,9
-cd_tracker_x4,hold_slack_ns,0.012682
+cd_tracker_x4,hold_slack_ns,0.012963
 cd_tracker_x4,max_delays_ns,10.8888
 cd_tracker_x4,period_ns,0.8888
-cd_tracker_x4,power_mw,53.739
-cd_tracker_x4,setup_slack_ns,0.019004
-cd_tracker_x4,synth_cells,58300
+cd_tracker_x4,power_mw,53.4884
+cd_tracker_x4,setup_slack_ns,0.013256
+cd_tracker_x4,synth_cells,58480
 cd_tracker_x4,timed_endpoints,37718
-cd_tracker_x4,wire_length_um,417499
+cd_tracker_x4,wire_length_um,417123
 cd_tracker_x4_new_status,bench_block_cycles,5303
 cd_tracker_x4_new_status,cell_area_um2,9797.99
 cd_tracker_x4_new_status,core_area_um2,23357.6
