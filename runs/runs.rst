@@ -70,6 +70,21 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
 41    62e97b7  Three levels           +19.5,    0         +10.8,    4, 7,      0      7,298,
                released, and the      +19.0,              +12.7,    2                 9,798,
                drill                  +18.2               +12.8     tracks            7,374
+43    8667adb, ECO new_status of the  +19.5,    0         +10.8,    -          0      7,298,
+      5c78e59  three levels, in       +19.0,              +12.7,                      9,798,
+               copies, recorded       +18.2               +12.8                       7,374
+44    b985887  The same, repeated     +19.5,    0         +10.8,    -          0      7,298,
+               from deleted folders   +19.0,              +12.7,                      9,798,
+                                      +18.2               +12.8                       7,374
+45    5a25b0a  Three levels laid out, +19.0,    0         +9.5,     1, 1, 1    0      7,340,
+               slew and power over    +18.6               +12.5     track             9,786
+               at the block
+46    a983e3e  Beat-counter change,   -         -         -         -          0      -
+      and      block's power over
+      files
+47    842fccc  Three levels laid out  +15.2,    0         +12.4,    2, 7, 2    0      7,285,
+               again, whole           +13.3,              +13.0,    tracks            9,804,
+               sign-off, recorded     +12.5               +13.2                       7,385
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -142,3 +157,18 @@ as they are, and times nothing. Run 41 is the clean rebuild of release 1.4
 it gives the block's figures first, then the derivative's and the grade's,
 and its figures and checksums equal runs 29 and 36. Run 42 is CI and times
 nothing.
+
+Runs 43 and 44 are the metal-only ECO that adds FLAGS bit NEW_STATUS to
+release 1.4's three layouts, each in a copy of the project, and give the
+ECO layouts' figures, which equal their bases'. Both gave every check but
+rebuilt (run 43 also failed frozen on the layer lists of its first
+configuration), and run 44 wrote every checksum of run 43 again. The ECO
+is not released, and eco/new_status/README.rst describes it.
+
+Runs 45 to 49 end a discard of beats 64 cycles after the last beat and lay
+the three levels out again, and share one record. Run 45 gives the block's
+figures first and the derivative's second, from its sign-off in a dry run
+of make. Run 46 was stopped after the block's power check. Run 47 gives the
+block's figures first, then the derivative's and the grade's. Run 48 is the
+clean rebuild of release 1.5 and run 49 is CI; both are in the record.
+

@@ -27,52 +27,52 @@ of the layout, at the power goals of the limits (section Release 1.3
 below). The third level, `cd_tracker_1g25`, is the block at 1.25 GHz for
 the chip's faster bin, in the block's outline and pins. It is **signed
 off**, and version 1.4 releases it beside the block and the derivative of
-release 1.3 (sections Speed grade cd_tracker_1g25 and Release 1.4 below). A
+release 1.3 (sections Speed grade cd_tracker_1g25 and Release 1.4 below).
+Version 1.5 lays the three levels out again with a change of the tap
+ingest, after which a block that lacks tap_last on its 64th beat no longer
+stops the tracker, and signs all three off (section Release 1.5 below). A
 chip holds one of the three levels, since all lay out a cell named
 `cd_tracker`.
 
 ![Placed cells coloured by unit: the eight banks along the north edge with their registers below them, butterflies in the centre and east, tap ingest south of the bank channel, the coefficient generator across the south band, and the tap, coefficient and setting pins on the south edge](doc/layout.png)
 
 The picture is written by `make layout-picture` (scripts/placement_picture.py)
-from the routed layout of run 29. Pins take the colour of the unit that they
+from the routed layout of run 47. Pins take the colour of the unit that they
 serve, and the spare cells are drawn in black.
 
 ## Status
 
-Figures below come from run 29 (runs/r10_power_recovery.rst), one
-`make signoff-level SIGNOFF_FLAGS=--record` of each level with power
-recovery at commit f1d47e3, whose views and record rows are those of commit
-df78240, unless a row names another run. Rows that name run 23 are release
-1.2's (runs/r09_eco_base.rst) and did not change. Runs 31 and 41, the clean
-rebuilds of releases 1.3 and 1.4 with the release bars, repeated every
-figure of run 29.
-The sign-off command gave **SIGNOFF PASS** with 14 of 14 faults, the
-committed views equal to the rebuilt ones and the pins, pin order and outline
-equal to release 1.1's, and every own check passed, so the block is
-**signed off** at the limits of the specification. Release 1.1's figures of
-the block are those of run 8 (runs/r06_signed_off.rst), and section 2 of the
-ECO base's run record compares the two.
+Figures below come from run 47 (runs/r13_tap_discard.rst), one
+`make signoff-level SIGNOFF_FLAGS=--record` of each level in a working tree
+whose RTL, flow, settings and constraints are those of commit 842fccc. Run
+48, the clean rebuild of release 1.5 with the release bars, is given in
+section Release 1.5. The sign-off command gave **SIGNOFF PASS** with 14 of
+14 faults, the committed views equal to the rebuilt ones and the pins, pin
+order and outline equal to release 1.1's, and every own check passed, so
+the block is **signed off** at the limits of the specification. Release
+1.4's figures of the block are those of run 29 (runs/r10_power_recovery.rst),
+and run 47's record compares the two.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +19.5 ps (func, SS); ECO room of 5 ps held | 29 |
-| Hold, SS and FF | no negative slack | +10.8 ps (FF), +30.9 ps (SS); ECO room of 5 ps held | 29 |
-| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,492 ps (SS), hold +10.3 ps (FF); clk_ring port skew 2.7 ps | 23 |
-| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints; sdc check passes | 23 |
-| Port budgets | tap 355 ps, coef 400 ps, setting 310 ps, ring 4.5 ns | sdc, clocks and slack checks pass; port skew 12.0 ps | 23 |
-| Throughput | 11,000 cycles per block, the figure that the requirements accept for the two butterflies that the sizing rule chose (6,000 holds for four) | 9,907 cycles at the latency maxima | 23 |
-| Cells | about 49,000 placed (estimate) | 50,446 placed with 828 spares, 42,464 synthesized | 29 |
-| Spare cells | islands for metal-only changes, within reach of every logic cell | 46 islands of 18 cells, 1.36% of the cell area, reach 23.0 um (bound 30 um) | 29 |
-| Scan | 12 chains within 5% | 12 chains of 615 or 616, spares outside, shift simulation passes | 23 |
-| Clock gating | throughout | 6,939 of 7,381 functional flops (94.0%) gated, 92.9% with the 92 spare flops; ten one-bit flags and the block state hold without a gate, listed with reasons | 23 |
-| Outline | 1.6:1, long side south, 46% at start, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.10%; pins, pin order and outline equal to release 1.1's | 23 |
-| Vt mix | SLVT at most 25% of cells | 3.0% SLVT, 10.7% LVT, 86.3% RVT | 29 |
-| Power | at most 39.5 mW at SS on the workload | 39.39 mW (28.83 mW in the macros with their added figures) | 29 |
-| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 23 |
-| Static IR drop | 3% per rail at SS | 1.56% (9.8 mV) on VSS, 1.24% on VDD | 29 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 30.0 / 247.1 ps (room 38 ps), clk_ring 6.4 / 165.5 ps | 29 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 23 |
-| Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 review faults caught | 23 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +15.2 ps (func, SS); ECO room of 5 ps held | 47 |
+| Hold, SS and FF | no negative slack | +12.4 ps (FF), +33.9 ps (SS); ECO room of 5 ps held | 47 |
+| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,432 ps (SS), hold +12.4 ps (FF) | 47 |
+| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints; sdc check passes | 47 |
+| Port budgets | tap 355 ps, coef 400 ps, setting 310 ps, ring 4.5 ns | sdc, clocks and slack checks pass; port skew 13.4 ps | 47 |
+| Throughput | 11,000 cycles per block, the figure that the requirements accept for the two butterflies that the sizing rule chose (6,000 holds for four) | 9,907 cycles at the latency maxima | 47 |
+| Cells | about 49,000 placed (estimate) | 50,291 placed with 828 spares, 42,450 synthesized | 47 |
+| Spare cells | islands for metal-only changes, within reach of every logic cell | 46 islands of 18 cells, 1.36% of the cell area, reach 22.3 um (bound 30 um) | 47 |
+| Scan | 12 chains within 5% | 12 chains of 615 or 616, spares outside, shift simulation passes | 47 |
+| Clock gating | throughout | 6,939 of 7,381 functional flops (94.0%) gated, 92.9% with the 92 spare flops; ten one-bit flags and the block state hold without a gate, listed with reasons | 47 |
+| Outline | 1.6:1, long side south, 46% at start, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.08%; pins, pin order and outline equal to release 1.1's | 47 |
+| Vt mix | SLVT at most 25% of cells | 2.7% SLVT, 10.6% LVT, 86.7% RVT | 47 |
+| Power | at most 39.5 mW at SS on the workload | 39.38 mW (28.82 mW in the macros with their added figures) | 47 |
+| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 47 |
+| Static IR drop | 3% per rail at SS | 1.55% (9.8 mV) on VSS, 1.24% on VDD | 47 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 30.6 / 247.9 ps (room 38 ps), clk_ring 8.1 / 153.8 ps | 47 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 47 |
+| Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 review faults caught | 47 |
 
 Closed:
 
@@ -87,6 +87,9 @@ Closed:
   reset may still be acknowledged have passed (runs/r06_signed_off.rst). A
   second change lets a define set the default of BUTTERFLIES for the
   derivative; the block's synthesized netlist is the same, byte for byte.
+  A third ends a discard of beats 64 cycles after the last beat, so that a
+  block without tap_last on its 64th beat no longer stops the tracker
+  (release 1.5).
 - Top-level testbench of seven runs, coverage and mutants in CI, and one
   planted fault for each serious review finding, each caught by the test that
   the review table names.
@@ -98,8 +101,9 @@ Closed:
   unit are in the run record.
 - Spare cells for metal-only changes in both levels (design specification,
   section 15), and a metal-only ECO stage, `make metal-eco`, proven on a
-  drill change of the block (`make drill`, tests/drill/) whose sign-off
-  passed with 0 cells added, removed or moved and 17 nets rerouted.
+  drill change of release 1.2's block (runs/r09_eco_base.rst) whose
+  sign-off passed with 0 cells added, removed or moved and 17 nets
+  rerouted.
 - Hand-off views (`make handoff`), read back and compared with flat timing of
   the block. The abstract and both timing models are committed under
   `views/`, and the sign-off compares them with every rebuild.
@@ -127,32 +131,33 @@ runs/r08_derivative_closure.rst.
 
 ![Placed cells of cd_tracker_x4 coloured by unit: the bank band along the north edge, the butterflies under its middle and east, the cost lanes in the west between the butterflies and the loop filter, and the coefficient generator across the south band](doc/layout_x4.png)
 
-Figures below come from run 29, the derivative's
-`make signoff-level SIGNOFF_FLAGS=--record` with power recovery at commit
-f1d47e3, unless a row names another run; rows that name run 23 are release
-1.2's and did not change. Runs 31 and 41 repeated every figure of run 29. The
-sign-off command gave **SIGNOFF PASS** with the die-area goal of the frozen outline,
-16 of 16 planted faults caught, the committed views equal to the rebuilt ones
-and the pins, pin order and outline equal to release 1.1's, and every own
-check passed, so the derivative is **signed off**. Release 1.1's figures are
-those of run 17 (runs/r08_derivative_closure.rst).
+Figures below come from run 47 (runs/r13_tap_discard.rst), the derivative
+laid out again with the tap ingest change in a working tree whose RTL,
+flow, settings and constraints are those of commit 842fccc, and signed off
+with `--record`. The sign-off command gave **SIGNOFF PASS** with the
+die-area goal of the frozen outline, 16 of 16 planted faults caught, the
+committed views equal to the rebuilt ones and the pins, pin order and
+outline equal to release 1.1's, and every own check passed, so the
+derivative is **signed off**. Release 1.1's figures are those of run 17
+(runs/r08_derivative_closure.rst). Run 48, the clean rebuild with the
+release bars, is given in section Release 1.5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +19.0 ps (func, SS); ECO room of 5 ps held | 29 |
-| Hold, SS and FF | no negative slack | +12.7 ps (FF), +37.0 ps (SS); ECO room of 5 ps held | 29 |
-| Throughput | 6,000 cycles per block | 5,303 cycles at the latency maxima (budget 5,320) | 23 |
-| Cells | at most 132,000; about 66,000 placed (estimate) | 68,337 placed with 1,152 spares, 58,300 synthesized | 29 |
-| Spare cells | islands for metal-only changes, within reach of every logic cell | 64 islands of 18 cells, 1.41% of the cell area, reach 22.9 um (bound 30 um) | 29 |
-| Scan | 12 chains within 5% | 12 chains of 757 or 758, spares outside, shift simulation passes | 23 |
-| Clock gating | throughout | 8,516 of 9,089 functional flops (93.7%) gated, 92.4% with the 128 spare flops, the ungated holding flops listed with reasons | 23 |
-| Outline | 1.6:1, long side south, 46% at start, frozen at 24,042 um2 | 196.128 x 122.580 um (24,041.4 um2), 1.6000:1, 46.00%; pins, pin order and outline equal to release 1.1's | 23 |
-| Vt mix | SLVT at most 25% of cells | 2.4% SLVT, 11.2% LVT, 86.4% RVT | 29 |
-| Power | at most 54.1 mW at SS on the workload | 53.74 mW (37.51 mW in the macros with their added figures) | 29 |
-| Static IR drop | 3% per rail at SS | 1.92% (12.1 mV) on VDD, 1.70% on VSS, at the bank macros | 29 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 31.8 / 262.3 ps (room 38 ps), clk_ring 5.2 / 163.7 ps | 29 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 23 |
-| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 16 of 16 planted faults caught | 23 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +13.3 ps (func, SS); ECO room of 5 ps held | 47 |
+| Hold, SS and FF | no negative slack | +13.0 ps (FF), +33.9 ps (SS); ECO room of 5 ps held | 47 |
+| Throughput | 6,000 cycles per block | 5,303 cycles at the latency maxima (budget 5,320) | 47 |
+| Cells | at most 132,000; about 66,000 placed (estimate) | 68,813 placed with 1,152 spares, 58,480 synthesized | 47 |
+| Spare cells | islands for metal-only changes, within reach of every logic cell | 64 islands of 18 cells, 1.41% of the cell area, reach 24.9 um (bound 30 um) | 47 |
+| Scan | 12 chains within 5% | 12 chains of 757 or 758, spares outside, shift simulation passes | 47 |
+| Clock gating | throughout | 8,516 of 9,089 functional flops (93.7%) gated, 92.4% with the 128 spare flops, the ungated holding flops listed with reasons | 47 |
+| Outline | 1.6:1, long side south, 46% at start, frozen at 24,042 um2 | 196.128 x 122.580 um (24,041.4 um2), 1.6000:1, 46.03%; pins, pin order and outline equal to release 1.1's | 47 |
+| Vt mix | SLVT at most 25% of cells | 2.5% SLVT, 10.6% LVT, 86.9% RVT | 47 |
+| Power | at most 54.1 mW at SS on the workload | 53.49 mW (37.51 mW in the macros with their added figures) | 47 |
+| Static IR drop | 3% per rail at SS | 1.92% (12.1 mV) on VDD, 1.69% on VSS, at the bank macros | 47 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 34.3 / 264.6 ps (room 38 ps), clk_ring 7.4 / 152.4 ps | 47 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 47 |
+| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 16 of 16 planted faults caught | 47 |
 
 The closure took out the M6 straps that the first pass had doubled over the
 centre, because a routed run without them dropped 1.93% against 1.91% and
@@ -166,7 +171,9 @@ times each delayed branch again, and release 1.2 has 32.2 ps.
 Open for the derivative, as for the block: macro timing, power and IR drop
 rest on typical-only macro views and are estimates, the share of the IR-drop
 limit with the top is not agreed, and no top has been built with its views.
-Three mutants survive in its draw, each argued in runs/ to change no output.
+Three mutants survive in its draw, each argued in runs/ to change no output;
+one of them, an open clock gate of the banks, is new in release 1.5's draw
+(runs/r13_tap_discard.rst, section 8).
 
 ## Speed grade cd_tracker_1g25
 
@@ -189,44 +196,36 @@ block's die, rows and pins (46.43% of the core). A restructure of the chirp
 accumulator was tried and taken back, since it gained nothing. No cycle is
 added, and the grade's own workload run holds it to the block's budget.
 
-Figures below come from run 39, a second layout of the grade from an empty
-build folder at commit ea75e48, judged with the release bars
-(`make signoff-level LEVEL=cd_tracker_1g25 SIGNOFF_FLAGS=--release`). Its
-GDS, netlist, parasitics, database and every hand-off view have the
-checksums of run 36, the grade's first full pass at commit 2a14e71, so its
-figures equal run 36's record rows in runs/signoff.csv. The sign-off command
-gave **SIGNOFF PASS** with nothing open: 14 of 14 planted faults caught, the
-committed views equal to the rebuilt ones, the record within its bars and
-the pins, pin order and outline equal to the block's release 1.1. Every own
-check passed, so the grade is **signed off** at the limits of the
-specification.
-
-    PASS  rebuilt      3 of 3 items passed
-    PASS  frozen       3 of 3 items passed
-    PASS  faults       14 of 14 items passed
-    PASS  record       16 of 16 items passed
-    SIGNOFF PASS cd_tracker_1g25: 32 passed; not applicable: antenna, levels
+Figures below come from run 47 (runs/r13_tap_discard.rst), the grade laid
+out again with the tap ingest change in a working tree whose RTL, flow,
+settings and constraints are those of commit 842fccc, and signed off with
+`--record`. The sign-off command gave **SIGNOFF PASS**: 14 of 14 planted
+faults caught, the committed views equal to the rebuilt ones and the pins,
+pin order and outline equal to the block's release 1.1. Every own check
+passed, so the grade is **signed off** at the limits of the specification.
+Run 48, the clean rebuild with the release bars, is given in section
+Release 1.5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.25 GHz (800.0 ps) at SS | setup slack +18.2 ps (func, SS); ECO room of 5 ps held | 39 |
-| Hold, SS and FF | no negative slack | +12.8 ps (FF), +34.3 ps (SS); ECO room of 5 ps held | 39 |
-| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,404 ps (SS), hold +12.8 ps (FF); clk_ring port skew 2.2 ps | 39 |
-| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints, which equal the block's but for the period; sdc check passes | 39 |
-| Port budgets | as the block, in ps | sdc, clocks and slack checks pass; port skew 12.2 ps | 39 |
-| Throughput | 11,000 cycles per block; the grade's own budget 9,640 + R + W | 9,907 cycles at the latency maxima (test=workload_1g25) | 39 |
-| Cells | at most 106,000 | 51,269 placed with 846 spares, 43,363 synthesized | 39 |
-| Spare cells | islands for metal-only changes, within reach of every logic cell | 47 islands of 18 cells, 1.38% of the cell area, reach 22.2 um (bound 30 um) | 39 |
-| Scan | 12 chains within 5% | 12 chains of 615 or 616, spares outside, shift simulation passes | 39 |
-| Clock gating | throughout | 6,939 of 7,381 functional flops (94.0%) gated, 92.8% with the 94 spare flops | 39 |
-| Outline | the block's, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.43%; pins, pin order and outline equal to the block's release 1.1; abstract equal to the block's but for its name lines | 39 |
-| Vt mix | SLVT at most 25% of cells | 3.5% SLVT, 13.0% LVT, 83.5% RVT | 39 |
-| Power | at most 44.0 mW at SS on the workload | 43.61 mW (31.86 mW in the macros with their added figures) | 39 |
-| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 39 |
-| Static IR drop | 3% per rail at SS | 1.72% (10.8 mV) on VSS, 1.37% on VDD | 39 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 29.0 / 243.2 ps (room 38 ps), clk_ring 5.4 / 153.5 ps | 39 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 39 |
-| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 planted faults caught | 39 |
+| Core clock | 1.25 GHz (800.0 ps) at SS | setup slack +12.5 ps (func, SS); ECO room of 5 ps held | 47 |
+| Hold, SS and FF | no negative slack | +13.2 ps (FF), +31.7 ps (SS); ECO room of 5 ps held | 47 |
+| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,442 ps (SS), hold +13.2 ps (FF) | 47 |
+| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints, which equal the block's but for the period; sdc check passes | 47 |
+| Port budgets | as the block, in ps | sdc, clocks and slack checks pass; port skew 20.6 ps | 47 |
+| Throughput | 11,000 cycles per block; the grade's own budget 9,640 + R + W | 9,907 cycles at the latency maxima (test=workload_1g25) | 47 |
+| Cells | at most 106,000 | 51,430 placed with 846 spares, 43,252 synthesized | 47 |
+| Spare cells | islands for metal-only changes, within reach of every logic cell | 47 islands of 18 cells, 1.37% of the cell area, reach 21.8 um (bound 30 um) | 47 |
+| Scan | 12 chains within 5% | 12 chains of 615 or 616, spares outside, shift simulation passes | 47 |
+| Clock gating | throughout | 6,939 of 7,381 functional flops (94.0%) gated, 92.8% with the 94 spare flops | 47 |
+| Outline | the block's, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.38%; pins, pin order and outline equal to the block's release 1.1; abstract equal to the block's but for its name lines | 47 |
+| Vt mix | SLVT at most 25% of cells | 4.5% SLVT, 11.9% LVT, 83.6% RVT | 47 |
+| Power | at most 44.0 mW at SS on the workload | 43.72 mW (31.86 mW in the macros with their added figures) | 47 |
+| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 47 |
+| Static IR drop | 3% per rail at SS | 1.72% (10.8 mV) on VSS, 1.37% on VDD | 47 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 34.0 / 253.4 ps (room 38 ps), clk_ring 9.5 / 150.1 ps | 47 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 47 |
+| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 planted faults caught | 47 |
 
 The grade's functional constraints must equal the block's in every line but
 the title and the period, which CI checks, and its hand-off compares its
@@ -239,36 +238,83 @@ the same (runs 32 and 37). `make signoff LEVEL=cd_tracker_1g25` now leaves
 them as they are (run 40).
 
 Open for the grade: its macro timing, power and IR drop rest on
-typical-only macro views as the block's do, and its spare islands have not
-been exercised by a change, since the drill runs on the block.
+typical-only macro views as the block's do, and its spare islands have
+carried only the NEW_STATUS ECO of release 1.4's layout, which is not
+released.
 
-## ECO new_status (release 1.5, in progress)
+## ECO new_status (not released)
 
-FLAGS bit 9 NEW_STATUS is made as a metal-only ECO of all three levels
-(eco/new_status/README.rst): a patch applied to a project copy, one change
-list per level on its release 1.4 routed database, and a sign-off
-configuration per level. `make eco-signoff-level LEVEL=L` holds the base to
-release 1.4's checksums (eco/release_1.4), and `make signoff` runs the three
-ECOs after the three bases. `make drill` is retired; its change became the
-block's change list, and its record stays in runs/.
+FLAGS bit 9 NEW_STATUS was made as a metal-only ECO of release 1.4's three
+levels (eco/new_status/README.rst): a patch applied to a project copy, one
+change list per level on its release 1.4 routed database, and a sign-off
+configuration per level. Runs 43 and 44 gave every check but rebuilt (for
+want of the views, committed after them) at each level, with 0 cells added,
+removed, resized or moved and 17 nets rerouted, and run 44 repeated every
+checksum of run 43. The release-bar sign-offs, the run record and the
+integration notes of the change were not made.
 
-Done at commit b985887 (runs 43 and 44, whose record is not yet written):
-every ECO sign-off passed all checks but rebuilt, for want of the committed
-views, with 0 cells added, removed, resized or moved and 17 nets rerouted at
-each level; the changed bench failed on each base at the read of FLAGS
-(0x11); and run 44, from deleted ECO folders and copies, wrote every
-checksum of run 43 again (DEF, GDS, netlist, SPEF, views and the copy's
-synthesized netlist). The changed layouts' abstracts and SS and FF models
-are committed under `views/` from run 44.
+Release 1.5 laid the three levels out again, so the change lists and the
+base checksums in eco/release_1.4 no longer match any layout that make
+builds. The Makefile no longer includes eco/eco.mk, and neither
+`make signoff` nor CI runs the ECO. Its files stay in eco/ and run at
+commit bbe8438. `make drill` is retired; its change became the block's
+change list, and its record stays in runs/.
 
-Open: the sign-off of each ECO with the release bars and the committed
-views, the run record, the specification and integration sections of the
-change, the runs table, CI's wall time with the copy's bench, and the clean
-rebuild of the release. The rerouted nets lose their old wires, so the masks
-of M2 to M6 and V1 to V5 (M2 to M5 and V1 to V4 for the grade) differ from
-release 1.4's, and the derivative's and the grade's change wires lie within
-the clock trunks' spacing at 5 and 7 shapes. Release 1.4 stays the one to
-integrate.
+## Release 1.5
+
+Version 1.5 lays out the block, the derivative and the grade again with one
+change of the RTL. A block whose 64th beat lacks tap_last, and the flush
+after a core reset, were discarded up to a later beat with tap_last, so a
+filter that sent nothing more left the tracker waiting for ever. Either
+discard now also ends once 64 cycles pass after a beat without another, and
+a new request follows (interface specification, sections 2.2 and 5.1). The
+beat counter, idle while a discard goes on, counts those cycles, so no
+register is added. The bulk filter model's delivery mode 3 drives the new
+cases of the runs protocol and resets, which fail on release 1.4's RTL by
+a time-out at the next tap_req.
+
+Three changes of the flow came with the new layouts (runs/r13_tap_discard.rst).
+The repair round on extracted wires repairs the scan enable's tree with its
+case lifted, since the block's first new layout failed the sign-off's slew
+limit there. The clock trees fill their leaf clusters to 64 registers and
+the repair round recovers power to a setup margin of 10 ps, since two
+layouts of the block had missed the power goal by 0.13 and 0.14 mW, with a
+tree of up to 550 cells against release 1.4's 497. The block's tree now has
+390 cells and its power is 39.38 mW.
+
+The table below compares the levels with release 1.4 (run 47 against runs
+29 and 39).
+
+| Figure | cd_tracker | cd_tracker_x4 | cd_tracker_1g25 |
+|---|---|---|---|
+| Power at SS (goal) | 39.39 to 39.38 mW (39.5) | 53.74 to 53.49 mW (54.1) | 43.61 to 43.72 mW (44.0) |
+| Setup at SS | +19.5 to +15.2 ps | +19.0 to +13.3 ps | +18.2 to +12.5 ps |
+| Hold at FF | +10.8 to +12.4 ps | +12.7 to +13.0 ps | +12.8 to +13.2 ps |
+| clk_core skew / insertion | 30.0 / 247.1 to 30.6 / 247.9 ps | 31.8 / 262.3 to 34.3 / 264.6 ps | 29.0 / 243.2 to 34.0 / 253.4 ps |
+| Placed cells | 50,446 to 50,291 | 68,337 to 68,813 | 51,269 to 51,430 |
+| Static IR drop, worst rail | 1.56% to 1.55% | 1.92% to 1.92% | 1.72% to 1.72% |
+
+Release 1.5's views are committed under `views/`, and their checksums are
+in the integration notes, section 15. The abstracts are release 1.4's.
+Run 48 rebuilt each level from an empty build folder in a clean clone of
+its own, beside the locked limits, with
+`make signoff-level LEVEL=L SIGNOFF_FLAGS=--release`, the three side by
+side: the block from commit aa1829f, the grade from b7d2072 and the
+derivative from 15c75a3, which differ from release 1.5 only in views,
+record rows, pictures and documents. Every level wrote every checksum of
+run 47 again, ran the release bars with nothing open, and passed every own
+check:
+
+    SIGNOFF PASS cd_tracker: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cd_tracker_x4: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cd_tracker_1g25: 32 passed; not applicable: antenna, levels
+
+with lock, rebuilt, frozen, faults (14, 16 and 14 of them) and record
+passed at each level. Nothing stands in signoff/pending. One `make signoff`
+of a single commit, which runs the levels in turn, was not made. CI (run
+49) passed in 22 min 16 s. Release 1.5 is the commit that adds this section,
+and the release to integrate; the integration notes, section 15, list what a
+top changes to take it.
 
 ## Release 1.4
 
@@ -276,8 +322,8 @@ Version 1.4 adds the grade cd_tracker_1g25 to the block and the derivative
 of release 1.3, whose RTL, flow results, views and figures are unchanged.
 The grade's RTL, outline, pins, macro placement, grid and spare islands are
 those of run 36, and its abstract and models are committed under `views/`.
-Nothing stands in signoff/pending. The status tables of the three levels
-above are those of release 1.4. `make signoff` covers all three levels, and
+Nothing stood in signoff/pending. Its status tables were those of runs 29
+and 39; the tables above are release 1.5's. `make signoff` covers all three levels, and
 `make drill` the metal-only change on the block's build. Release 1.4 is
 commit 62e97b7. The later commits add only run records and documents.
 
@@ -588,6 +634,4 @@ copied to `views/`), `make clock-gating`, `make margins` (setup and hold
 margins by unit from the last sign-off run), and `make signoff` (for each
 level the whole flow, the hand-off views, the whole sign-off with its faults
 check, the own checks and the margins, outside CI), `make spare-reach`,
-`make metal-eco` (a change list on a level's routed database) and
-`make eco-signoff-level` (a level's metal-only ECO in build/eco, with its
-own sign-off; `make drill` is retired). `build/` holds every result and is not committed.
+and `make metal-eco` (a change list on a level's routed database). `build/` holds every result and is not committed.
