@@ -306,7 +306,7 @@ module stage_sequencer #(
         COMMITTED_WAIT,
         STATUS_WAIT,
         BOUNDARY,
-        REQUEST_WAIT,
+        REQUEST,
         INGEST_WAIT,
         TRANSFORM_WAIT,
         UPDATE_WAIT
@@ -321,6 +321,7 @@ module stage_sequencer #(
     logic   cost_at_done;
     logic   restart_now;
     logic   working_load;
+    logic   block_taken;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -332,16 +333,24 @@ module stage_sequencer #(
 
     logic [6:0]  snapshot_length;
     logic [7:0]  working_overlap;
+    logic [6:0]  previous_averaging;
+    logic [11:0] previous_offset;
+    logic [17:0] previous_radius;
+    logic [7:0]  previous_overlap;
 
     assign snapshot_length = {1'b0, snapshot_averaging} + 7'd1;
 
-    assign restart_now = first_block
-                       | (snapshot_length    != averaging)
-                       | (snapshot_offset    != offset)
-                       | (snapshot_radius    != radius)
-                       | (snapshot_overlap   != working_overlap);
+    // Every request, a repeat after a failed delivery included, takes the
+    // newest snapshot, so the history restart compares the taken block's
+    // working copy with the previous taken block's
+    assign working_load = (state == BOUNDARY) & snapshot_enable & ingest_idle;
+    assign block_taken  = (state == INGEST_WAIT) & block_done;
 
-    assign working_load = (state == BOUNDARY) & snapshot_enable;
+    assign restart_now = first_block
+                       | (averaging       != previous_averaging)
+                       | (offset          != previous_offset)
+                       | (radius          != previous_radius)
+                       | (working_overlap != previous_overlap);
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -410,24 +419,22 @@ module stage_sequencer #(
                     end
                 end
                 BOUNDARY: begin
-                    if (snapshot_enable) begin
-                        state           <= REQUEST_WAIT;
-                        first_block     <= 1'b0;
-                        history_restart <= restart_now;
+                    if (working_load) begin
+                        state <= REQUEST;
                     end
                 end
-                REQUEST_WAIT: begin
-                    if (ingest_idle) begin
-                        state   <= INGEST_WAIT;
-                        request <= 1'b1;
-                    end
+                REQUEST: begin
+                    state   <= INGEST_WAIT;
+                    request <= 1'b1;
                 end
                 INGEST_WAIT: begin
                     if (block_done) begin
-                        state      <= TRANSFORM_WAIT;
-                        pass_start <= 1'b1;
+                        state           <= TRANSFORM_WAIT;
+                        pass_start      <= 1'b1;
+                        first_block     <= 1'b0;
+                        history_restart <= restart_now;
                     end else if (block_failed) begin
-                        state <= REQUEST_WAIT;
+                        state <= BOUNDARY;
                     end
                 end
                 TRANSFORM_WAIT: begin
@@ -1314,7 +1321,7 @@ module stage_sequencer #(
 
     clock_gate u_restart_gate (
         .clk         (clk),
-        .enable      (working_load),
+        .enable      (block_taken),
         .reset       (reset),
         .test_enable (test_enable),
         .gated_clk   (restart_clk)
@@ -1326,6 +1333,13 @@ module stage_sequencer #(
         end else begin
             restarted <= restart_now;
         end
+    end
+
+    always_ff @(posedge restart_clk) begin
+        previous_averaging <= averaging;
+        previous_offset    <= offset;
+        previous_radius    <= radius;
+        previous_overlap   <= working_overlap;
     end
 
     assign status_setting = loop_setting;
