@@ -360,7 +360,7 @@ class Run:
         self.status[SETTING] = setting & 0xFFFFFFFF
         self.status[FLAGS] |= FLAG_COMMITTED
 
-    def enable(self, latency=1):
+    def enable(self, latency=1, after_commit=None):
         """Set ENABLE; after a core reset this starts the table write and commit."""
         self.write(CONTROL, 1)
         if self.core_waiting:
@@ -372,6 +372,8 @@ class Run:
             self.commit(start)
             self.status_known = False
             self.command(OP_WAIT_COMMIT, a=self.commits)
+            if after_commit:
+                after_commit()
             self.command(OP_WAIT_RING, b=STATUS_IDLE)
             # Acknowledges in the first 256 cycles after a core reset set no
             # flag, so the startup status has STRAY_ACK clear
@@ -472,9 +474,9 @@ class Run:
         self.end_block(check_status)
         return result
 
-    def bad_delivery(self, mode, last_beat, latency=1, gaps=0, data=0):
+    def bad_delivery(self, mode, last_beat, latency=1, gaps=0, data=0, pace=0):
         """A delivery with tap_last misplaced; the block is discarded and requested again."""
-        self.deliver(data, latency, mode, last_beat, gaps)
+        self.deliver(data, latency, mode, last_beat, gaps, pace)
         self.events |= model.FLAG_LAST_MISPLACED
         self.cycles += 200
 
@@ -497,13 +499,13 @@ class Run:
             self.flag_mask = ~(model.FLAG_STRAY_BEAT | model.FLAG_LAST_MISPLACED) & 0xFFFFFFFF
         self.cycles += 300
 
-    def core_reset(self, low=20, options=0, discarded_beats=False, ack_latency=1):
+    def core_reset(self, low=20, options=0, discarded_beats=False, ack_latency=1, after_commit=None):
         """Core reset alone; with ENABLE set the core restarts from the committed setting."""
         assert not self.core_running, "a running core would request a block that has no delivery"
         self.command(OP_CORE_RESET, b=low, c=options)
         self.core_reset_model(discarded_beats or (options & FIRST_BEAT))
         if self.registers[CONTROL]:
-            self.enable(ack_latency)
+            self.enable(ack_latency, after_commit)
 
     def both_reset(self, low=40):
         """Both resets; the ring registers return to reset values, so ENABLE is clear."""
@@ -513,7 +515,7 @@ class Run:
         self.core_reset_model(False)
 
     def cut_block(self, stage, data=0, latency=1, ack_latency=1, low=20, options=0, both=False, pace=0,
-                  mode=MODE_NORMAL):
+                  mode=MODE_NORMAL, after_commit=None):
         """A block cut short by a reset at the given stage."""
         config = self.config()
         last_beat = NO_BEAT if mode == MODE_MISSING_LAST else 63
@@ -540,7 +542,7 @@ class Run:
         if both:
             self.both_reset(low)
         else:
-            self.core_reset(low, options, discarded, ack_latency)
+            self.core_reset(low, options, discarded, ack_latency, after_commit)
 
     # Status crossing
     def straddled_block(self, data=None, ack_latency=1, registers=None):
@@ -709,6 +711,15 @@ def run_resets(pool):
     run.run_block(12, check_status=False)
     run.cut_block("ingest", data=11, latency=2, low=20, mode=MODE_MISSING_LAST)
     run.run_block(10, check_status=False)
+
+    # ENABLE cleared just after the startup commit, while such a discard
+    # goes on for about 800 cycles more: no request follows it
+    run.cut_block("ingest", data=9, latency=4, low=5, pace=30, mode=MODE_MISSING_LAST,
+                  after_commit=run.disable)
+    run.quiet(3000)
+    run.wait_core(3000)
+    run.enable()
+    run.run_block(8, check_status=False)
 
     # During ingest, with an acknowledge in the first cycle after the reset
     run.cut_block("ingest", data=4, latency=2, low=40, options=FIRST_ACK, ack_latency=9)
@@ -950,6 +961,22 @@ def run_protocol(pool):
     run.run_block(11, latency=32, ack_latency=256, during=lambda: (
         run.command(OP_WAIT_BEAT, a=run.requests, b=64, c=200), run.stray_beat(0), run.stray_ack(),
         run.stray_beat(1)))
+
+    # Writes that land during such a delivery: the block requested again
+    # uses the new OFFSET, and with ENABLE clear it is not requested. The
+    # status reads of the block before still fill the ring's queue, so the
+    # beats are paced to outlast them and the write.
+    run.bad_delivery(MODE_MISSING_LAST, NO_BEAT, data=2, latency=32, pace=40)
+    run.command(OP_WAIT_REQUEST, a=run.requests)
+    run.configure(offset=80)
+    run.run_block(3, latency=32)
+    run.bad_delivery(MODE_MISSING_LAST, NO_BEAT, data=4, latency=32, pace=40)
+    run.command(OP_WAIT_REQUEST, a=run.requests)
+    run.disable()
+    run.quiet(3000)
+    run.wait_core(3000)
+    run.enable()
+    run.run_block(5, latency=32)
 
     # Status reads back to back across the update of each block; each step
     # of the acknowledge latency moves the update by about one ring beat
