@@ -228,7 +228,7 @@ domain is not affected.
 
 In reset the registers return to their reset values, frames pass unchanged and
 unanswered, and no register is written. After the reset the node takes a header
-only after an idle beat.
+only after an idle beat seen out of reset.
 
 No status transfer completes while the node is in reset. The core therefore
 stops after its first or second commit in the reset, until the node leaves it.

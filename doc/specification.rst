@@ -326,10 +326,10 @@ zeros. An entry is counted only once it has been written after the restart.
 8.5 Settling range
 ------------------
 
-With the reset values of the registers, the reference model settles within
-about 25 blocks from residuals of up to 300 units either way for a QPSK signal
-at 2 samples per symbol with a raised-cosine spectrum of roll-off 0.2, the
-channel of the model checks. A signal that fills the band, such as QPSK at 1
+With the reset values of the registers, the reference model settles (the mean
+error of every later 32-block window within 6 units) by block 45 from residuals
+of up to 300 units either way for a QPSK signal at 2 samples per symbol with a
+raised-cosine spectrum of roll-off 0.2, the channel of the model checks. A signal that fills the band, such as QPSK at 1
 sample per symbol, keeps the curvature sum at zero or below, so every step is
 the full STEP_LIMIT of 256 units, four times the trial offset, and the loop
 runs away from a residual of 80 units. With STEP_LIMIT at 16 the same signal

@@ -85,6 +85,8 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
 47    842fccc  Three levels laid out  +15.2,    0         +12.4,    2, 7, 2    0      7,285,
                again, whole           +13.3,              +13.0,    tracks            9,804,
                sign-off, recorded     +12.5               +13.2                       7,385
+50    a45fe59  Reference model, 42    -         -         -         -          -      -
+               closed-loop runs
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -171,4 +173,7 @@ figures first and the derivative's second, from its sign-off in a dry run
 of make. Run 46 was stopped after the block's power check. Run 47 gives the
 block's figures first, then the derivative's and the grade's. Run 48 is the
 clean rebuild of release 1.5 and run 49 is CI; both are in the record.
+
+Run 50 is a set of reference-model runs that gives the settling figure of
+the design specification, section 8.5.
 
