@@ -320,7 +320,8 @@ corrected.
 
 The fill count and the running sums are cleared after a core reset and at the
 start of a block whose AVERAGING, OFFSET, RADIUS or OVERLAP differs from the
-previous block's. After a core reset both history macros are also written with
+previous block's. A block is compared once its delivery is taken, with the copy
+of its last request. After a core reset both history macros are also written with
 zeros. An entry is counted only once it has been written after the restart.
 
 8.5 Settling range
@@ -416,15 +417,16 @@ The two clocks, clk_core (888.8 ps) and clk_ring (10 ns), are asynchronous.
 The register file crosses to the core as a snapshot: the ring side loads
 holding registers from the register file when it raises its request, and the
 core loads its shadow from them once the request has passed two synchronizer
-flops. The core copies the shadow to its working registers in one cycle at the
-start of each block. Status crosses the other way after each commit in the same
-way. A reset clears only the request and acknowledge flags of a crossing. The
-holding registers are loaded only when a request is raised, are never reset,
-and their clock gates are not opened by the reset, so a reset on either side
-cannot change data that the other side is about to capture. A side raises a new
-request only once the acknowledge of the previous one has fallen, so after a
-core reset no status is sent before the ring has finished a transfer that the
-reset cut short.
+flops. The core copies the shadow to its working registers in one cycle, 3
+cycles before each tap_req, and requests only if ENABLE is set in it. A block
+requested again after a failed delivery takes a new copy. Status crosses the
+other way after each commit in the same way. A reset clears only the request
+and acknowledge flags of a crossing. The holding registers are loaded only when
+a request is raised, are never reset, and their clock gates are not opened by
+the reset, so a reset on either side cannot change data that the other side is
+about to capture. A side raises a new request only once the acknowledge of the
+previous one has fallen, so after a core reset no status is sent before the
+ring has finished a transfer that the reset cut short.
 
 Both resets are asserted at the pins asynchronously and used synchronously
 behind two-flop synchronizers, because the library's scan flops have no
@@ -479,7 +481,8 @@ The outline is a rectangle of 1.6:1 with its long side south, sized so that
 standard cells and macros fill 46% of the core at the floorplan. With the
 first synthesis at two butterflies (6,116 um2 of cells and 2,423 um2 of macros)
 the die is 174.96 um by 109.35 um (19,132 um2) and the core, 1.08 um inside
-it, 172.80 um by 107.19 um. The regions follow the data flow.
+it, 172.80 um by 107.19 um. The flow now holds the die at that size, whatever
+the synthesized area. The regions follow the data flow.
 
 ================================ =====================================================================
 Region                           Contents
