@@ -1,32 +1,32 @@
 name,figure,value
 cd_tracker,bench_block_cycles,9907
-cd_tracker,cell_area_um2,7285.31
+cd_tracker,cell_area_um2,7361.95
 cd_tracker,core_area_um2,18522.4
 cd_tracker,die_area_um2,19131.9
-cd_tracker,excepted_endpoints,572
+cd_tracker,excepted_endpoints,568
 cd_tracker,exceptions,9
-cd_tracker,hold_slack_ns,0.012368
+cd_tracker,hold_slack_ns,0.013374
 cd_tracker,max_delays_ns,10.8888
 cd_tracker,period_ns,0.8888
-cd_tracker,power_mw,39.3792
-cd_tracker,setup_slack_ns,0.015163
-cd_tracker,synth_cells,42450
-cd_tracker,timed_endpoints,30944
-cd_tracker,wire_length_um,310587
+cd_tracker,power_mw,39.286
+cd_tracker,setup_slack_ns,0.013466
+cd_tracker,synth_cells,42616
+cd_tracker,timed_endpoints,31122
+cd_tracker,wire_length_um,317444
 cd_tracker_1g25,bench_block_cycles,9907
-cd_tracker_1g25,cell_area_um2,7385.5
+cd_tracker_1g25,cell_area_um2,7404.37
 cd_tracker_1g25,core_area_um2,18522.4
 cd_tracker_1g25,die_area_um2,19131.9
 cd_tracker_1g25,excepted_endpoints,576
 cd_tracker_1g25,exceptions,9
-cd_tracker_1g25,hold_slack_ns,0.013219
+cd_tracker_1g25,hold_slack_ns,0.012614
 cd_tracker_1g25,max_delays_ns,10.8
 cd_tracker_1g25,period_ns,0.8
-cd_tracker_1g25,power_mw,43.7176
-cd_tracker_1g25,setup_slack_ns,0.012475
-cd_tracker_1g25,synth_cells,43252
-cd_tracker_1g25,timed_endpoints,30946
-cd_tracker_1g25,wire_length_um,316860
+cd_tracker_1g25,power_mw,43.851
+cd_tracker_1g25,setup_slack_ns,0.013408
+cd_tracker_1g25,synth_cells,43241
+cd_tracker_1g25,timed_endpoints,31126
+cd_tracker_1g25,wire_length_um,318333
 cd_tracker_1g25_new_status,bench_block_cycles,9907
 cd_tracker_1g25_new_status,cell_area_um2,7374.14
 cd_tracker_1g25_new_status,core_area_um2,18522.4
@@ -70,19 +70,19 @@ cd_tracker_new_status,synth_cells,42519
 cd_tracker_new_status,timed_endpoints,30946
 cd_tracker_new_status,wire_length_um,313842
 cd_tracker_x4,bench_block_cycles,5303
-cd_tracker_x4,cell_area_um2,9804.28
+cd_tracker_x4,cell_area_um2,9800.44
 cd_tracker_x4,core_area_um2,23357.6
 cd_tracker_x4,die_area_um2,24041.4
 cd_tracker_x4,excepted_endpoints,568
 cd_tracker_x4,exceptions,9
-cd_tracker_x4,hold_slack_ns,0.012963
+cd_tracker_x4,hold_slack_ns,0.011601
 cd_tracker_x4,max_delays_ns,10.8888
 cd_tracker_x4,period_ns,0.8888
-cd_tracker_x4,power_mw,53.4884
-cd_tracker_x4,setup_slack_ns,0.013256
-cd_tracker_x4,synth_cells,58480
-cd_tracker_x4,timed_endpoints,37718
-cd_tracker_x4,wire_length_um,417123
+cd_tracker_x4,power_mw,53.4635
+cd_tracker_x4,setup_slack_ns,0.013018
+cd_tracker_x4,synth_cells,58488
+cd_tracker_x4,timed_endpoints,37898
+cd_tracker_x4,wire_length_um,400861
 cd_tracker_x4_new_status,bench_block_cycles,5303
 cd_tracker_x4_new_status,cell_area_um2,9797.99
 cd_tracker_x4_new_status,core_area_um2,23357.6
