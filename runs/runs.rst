@@ -87,6 +87,16 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
                sign-off, recorded     +12.5               +13.2                       7,385
 50    a45fe59  Reference model, 42    -         -         -         -          -      -
                closed-loop runs
+51    065a612  Three levels laid out, -         -         -         -          -      -
+               the block's die over
+               the outline
+52    e71d3cf  Three levels laid out  +13.5,    0         +13.4,    2, 14, 3   0      7,362,
+               again, whole           +13.0,              +11.6,    tracks            9,800,
+               sign-off, recorded     +13.4               +12.6                       7,404
+53    61e0a71  One make signoff,      +13.5,    0         +13.4,    2, 14, 3   0      7,362,
+               three levels, release  +13.0,              +11.6,    tracks            9,800,
+               bars, signed off       +13.4               +12.6                       7,404
+54    61e0a71  CI                     -         -         -         -          -      -
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -176,4 +186,9 @@ clean rebuild of release 1.5 and run 49 is CI; both are in the record.
 
 Run 50 is a set of reference-model runs that gives the settling figure of
 the design specification, section 8.5.
+
+Runs 51 to 54 make every request take the newest register snapshot, lay the
+three levels out again and share one record. Run 52 gives the block's
+figures first, then the derivative's and the grade's, and run 53 repeats
+them. Run 54 is CI.
 

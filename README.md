@@ -30,49 +30,52 @@ off**, and version 1.4 releases it beside the block and the derivative of
 release 1.3 (sections Speed grade cd_tracker_1g25 and Release 1.4 below).
 Version 1.5 lays the three levels out again with a change of the tap
 ingest, after which a block that lacks tap_last on its 64th beat no longer
-stops the tracker, and signs all three off (section Release 1.5 below). A
-chip holds one of the three levels, since all lay out a cell named
-`cd_tracker`.
+stops the tracker, and signs all three off (section Release 1.5 below).
+Version 1.6 lays them out again so that every request, a repeat after a
+failed delivery included, takes the newest register snapshot and is made
+only with ENABLE set, and signs all three off with one `make signoff` of
+the release commit (section Release 1.6 below). A chip holds one of the
+three levels, since all lay out a cell named `cd_tracker`.
 
 ![Placed cells coloured by unit: the eight banks along the north edge with their registers below them, butterflies in the centre and east, tap ingest south of the bank channel, the coefficient generator across the south band, and the tap, coefficient and setting pins on the south edge](doc/layout.png)
 
 The picture is written by `make layout-picture` (scripts/placement_picture.py)
-from the routed layout of run 47. Pins take the colour of the unit that they
+from the routed layout of run 52. Pins take the colour of the unit that they
 serve, and the spare cells are drawn in black.
 
 ## Status
 
-Figures below come from run 47 (runs/r13_tap_discard.rst), one
+Figures below come from run 52 (runs/r15_request_snapshot.rst), one
 `make signoff-level SIGNOFF_FLAGS=--record` of each level in a working tree
-whose RTL, flow, settings and constraints are those of commit 842fccc. Run
-48, the clean rebuild of release 1.5 with the release bars, is given in
-section Release 1.5. The sign-off command gave **SIGNOFF PASS** with 14 of
-14 faults, the committed views equal to the rebuilt ones and the pins, pin
-order and outline equal to release 1.1's, and every own check passed, so
-the block is **signed off** at the limits of the specification. Release
-1.4's figures of the block are those of run 29 (runs/r10_power_recovery.rst),
-and run 47's record compares the two.
+whose RTL, flow, settings and constraints are those of commit e71d3cf. Run
+53, one `make signoff` of the release commit with the release bars, is
+given in section Release 1.6. The sign-off command gave **SIGNOFF PASS**
+with 14 of 14 faults, the committed views equal to the rebuilt ones and the
+pins, pin order and outline equal to release 1.1's, and every own check
+passed, so the block is **signed off** at the limits of the specification.
+Release 1.5's figures are those of run 47 (runs/r13_tap_discard.rst), and
+run 52's record compares the two.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +15.2 ps (func, SS); ECO room of 5 ps held | 47 |
-| Hold, SS and FF | no negative slack | +12.4 ps (FF), +33.9 ps (SS); ECO room of 5 ps held | 47 |
-| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,432 ps (SS), hold +12.4 ps (FF) | 47 |
-| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints; sdc check passes | 47 |
-| Port budgets | tap 355 ps, coef 400 ps, setting 310 ps, ring 4.5 ns | sdc, clocks and slack checks pass; port skew 13.4 ps | 47 |
-| Throughput | 11,000 cycles per block, the figure that the requirements accept for the two butterflies that the sizing rule chose (6,000 holds for four) | 9,907 cycles at the latency maxima | 47 |
-| Cells | about 49,000 placed (estimate) | 50,291 placed with 828 spares, 42,450 synthesized | 47 |
-| Spare cells | islands for metal-only changes, within reach of every logic cell | 46 islands of 18 cells, 1.36% of the cell area, reach 22.3 um (bound 30 um) | 47 |
-| Scan | 12 chains within 5% | 12 chains of 615 or 616, spares outside, shift simulation passes | 47 |
-| Clock gating | throughout | 6,939 of 7,381 functional flops (94.0%) gated, 92.9% with the 92 spare flops; ten one-bit flags and the block state hold without a gate, listed with reasons | 47 |
-| Outline | 1.6:1, long side south, 46% at start, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.08%; pins, pin order and outline equal to release 1.1's | 47 |
-| Vt mix | SLVT at most 25% of cells | 2.7% SLVT, 10.6% LVT, 86.7% RVT | 47 |
-| Power | at most 39.5 mW at SS on the workload | 39.38 mW (28.82 mW in the macros with their added figures) | 47 |
-| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 47 |
-| Static IR drop | 3% per rail at SS | 1.55% (9.8 mV) on VSS, 1.24% on VDD | 47 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 30.6 / 247.9 ps (room 38 ps), clk_ring 8.1 / 153.8 ps | 47 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 47 |
-| Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 review faults caught | 47 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +13.5 ps (func, SS); ECO room of 5 ps held | 52 |
+| Hold, SS and FF | no negative slack | +13.4 ps (FF), +32.6 ps (SS); ECO room of 5 ps held | 52 |
+| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,465 ps (SS), hold +13.4 ps (FF) | 52 |
+| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints; sdc check passes | 52 |
+| Port budgets | tap 355 ps, coef 400 ps, setting 310 ps, ring 4.5 ns | sdc, clocks and slack checks pass; port skew 15.7 ps | 52 |
+| Throughput | 11,000 cycles per block, the figure that the requirements accept for the two butterflies that the sizing rule chose (6,000 holds for four) | 9,907 cycles at the latency maxima | 52 |
+| Cells | about 49,000 placed (estimate) | 51,168 placed with 846 spares, 42,616 synthesized | 52 |
+| Spare cells | islands for metal-only changes, within reach of every logic cell | 47 islands of 18 cells, 1.38% of the cell area, reach 22.0 um (bound 30 um) | 52 |
+| Scan | 12 chains within 5% | 12 chains of 618 or 619, spares outside, shift simulation passes | 52 |
+| Clock gating | throughout | 6,984 of 7,426 functional flops (94.0%) gated, 92.9% with the 94 spare flops; ten one-bit flags and the block state hold without a gate, listed with reasons | 52 |
+| Outline | 1.6:1, long side south, 46% at start, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.20%; pins, pin order and outline equal to release 1.1's | 52 |
+| Vt mix | SLVT at most 25% of cells | 2.4% SLVT, 10.4% LVT, 87.2% RVT | 52 |
+| Power | at most 39.5 mW at SS on the workload | 39.29 mW (28.83 mW in the macros with their added figures) | 52 |
+| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 52 |
+| Static IR drop | 3% per rail at SS | 1.56% (9.8 mV) on VSS, 1.23% on VDD | 52 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 33.9 / 252.8 ps (room 38 ps), clk_ring 10.9 / 162.6 ps | 52 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 52 |
+| Function | bit-exact against the model | 7 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 review faults caught | 52 |
 
 Closed:
 
@@ -89,7 +92,9 @@ Closed:
   derivative; the block's synthesized netlist is the same, byte for byte.
   A third ends a discard of beats 64 cycles after the last beat, so that a
   block without tap_last on its 64th beat no longer stops the tracker
-  (release 1.5).
+  (release 1.5). A fourth makes every request take the newest register
+  snapshot and wait for ENABLE, a repeat after a failed delivery included
+  (release 1.6).
 - Top-level testbench of seven runs, coverage and mutants in CI, and one
   planted fault for each serious review finding, each caught by the test that
   the review table names.
@@ -131,33 +136,33 @@ runs/r08_derivative_closure.rst.
 
 ![Placed cells of cd_tracker_x4 coloured by unit: the bank band along the north edge, the butterflies under its middle and east, the cost lanes in the west between the butterflies and the loop filter, and the coefficient generator across the south band](doc/layout_x4.png)
 
-Figures below come from run 47 (runs/r13_tap_discard.rst), the derivative
-laid out again with the tap ingest change in a working tree whose RTL,
-flow, settings and constraints are those of commit 842fccc, and signed off
-with `--record`. The sign-off command gave **SIGNOFF PASS** with the
+Figures below come from run 52 (runs/r15_request_snapshot.rst), the
+derivative laid out again with the request change in a working tree whose
+RTL, flow, settings and constraints are those of commit e71d3cf, and signed
+off with `--record`. The sign-off command gave **SIGNOFF PASS** with the
 die-area goal of the frozen outline, 16 of 16 planted faults caught, the
 committed views equal to the rebuilt ones and the pins, pin order and
 outline equal to release 1.1's, and every own check passed, so the
 derivative is **signed off**. Release 1.1's figures are those of run 17
-(runs/r08_derivative_closure.rst). Run 48, the clean rebuild with the
-release bars, is given in section Release 1.5.
+(runs/r08_derivative_closure.rst). Run 53, the clean rebuild with the
+release bars, is given in section Release 1.6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +13.3 ps (func, SS); ECO room of 5 ps held | 47 |
-| Hold, SS and FF | no negative slack | +13.0 ps (FF), +33.9 ps (SS); ECO room of 5 ps held | 47 |
-| Throughput | 6,000 cycles per block | 5,303 cycles at the latency maxima (budget 5,320) | 47 |
-| Cells | at most 132,000; about 66,000 placed (estimate) | 68,813 placed with 1,152 spares, 58,480 synthesized | 47 |
-| Spare cells | islands for metal-only changes, within reach of every logic cell | 64 islands of 18 cells, 1.41% of the cell area, reach 24.9 um (bound 30 um) | 47 |
-| Scan | 12 chains within 5% | 12 chains of 757 or 758, spares outside, shift simulation passes | 47 |
-| Clock gating | throughout | 8,516 of 9,089 functional flops (93.7%) gated, 92.4% with the 128 spare flops, the ungated holding flops listed with reasons | 47 |
-| Outline | 1.6:1, long side south, 46% at start, frozen at 24,042 um2 | 196.128 x 122.580 um (24,041.4 um2), 1.6000:1, 46.03%; pins, pin order and outline equal to release 1.1's | 47 |
-| Vt mix | SLVT at most 25% of cells | 2.5% SLVT, 10.6% LVT, 86.9% RVT | 47 |
-| Power | at most 54.1 mW at SS on the workload | 53.49 mW (37.51 mW in the macros with their added figures) | 47 |
-| Static IR drop | 3% per rail at SS | 1.92% (12.1 mV) on VDD, 1.69% on VSS, at the bank macros | 47 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 34.3 / 264.6 ps (room 38 ps), clk_ring 7.4 / 152.4 ps | 47 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 47 |
-| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 16 of 16 planted faults caught | 47 |
+| Core clock | 1.125 GHz (888.8 ps) at SS | setup slack +13.0 ps (func, SS); ECO room of 5 ps held | 52 |
+| Hold, SS and FF | no negative slack | +11.6 ps (FF), +35.9 ps (SS); ECO room of 5 ps held | 52 |
+| Throughput | 6,000 cycles per block | 5,303 cycles at the latency maxima (budget 5,320) | 52 |
+| Cells | at most 132,000; about 66,000 placed (estimate) | 67,899 placed with 1,152 spares, 58,488 synthesized | 52 |
+| Spare cells | islands for metal-only changes, within reach of every logic cell | 64 islands of 18 cells, 1.41% of the cell area, reach 23.2 um (bound 30 um) | 52 |
+| Scan | 12 chains within 5% | 12 chains of 761 or 762, spares outside, shift simulation passes | 52 |
+| Clock gating | throughout | 8,561 of 9,134 functional flops (93.7%) gated, 92.4% with the 128 spare flops, the ungated holding flops listed with reasons | 52 |
+| Outline | 1.6:1, long side south, 46% at start, frozen at 24,042 um2 | 196.128 x 122.580 um (24,041.4 um2), 1.6000:1, 46.10%; pins, pin order and outline equal to release 1.1's | 52 |
+| Vt mix | SLVT at most 25% of cells | 2.6% SLVT, 10.0% LVT, 87.4% RVT | 52 |
+| Power | at most 54.1 mW at SS on the workload | 53.46 mW (37.51 mW in the macros with their added figures) | 52 |
+| Static IR drop | 3% per rail at SS | 1.92% (12.1 mV) on VDD, 1.69% on VSS, at the bank macros | 52 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 35.4 / 268.3 ps (room 38 ps), clk_ring 5.3 / 163.2 ps | 52 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 52 |
+| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 16 of 16 planted faults caught | 52 |
 
 The closure took out the M6 straps that the first pass had doubled over the
 centre, because a routed run without them dropped 1.93% against 1.91% and
@@ -196,36 +201,36 @@ block's die, rows and pins (46.43% of the core). A restructure of the chirp
 accumulator was tried and taken back, since it gained nothing. No cycle is
 added, and the grade's own workload run holds it to the block's budget.
 
-Figures below come from run 47 (runs/r13_tap_discard.rst), the grade laid
-out again with the tap ingest change in a working tree whose RTL, flow,
-settings and constraints are those of commit 842fccc, and signed off with
+Figures below come from run 52 (runs/r15_request_snapshot.rst), the grade
+laid out again with the request change in a working tree whose RTL, flow,
+settings and constraints are those of commit e71d3cf, and signed off with
 `--record`. The sign-off command gave **SIGNOFF PASS**: 14 of 14 planted
 faults caught, the committed views equal to the rebuilt ones and the pins,
 pin order and outline equal to the block's release 1.1. Every own check
 passed, so the grade is **signed off** at the limits of the specification.
-Run 48, the clean rebuild with the release bars, is given in section
-Release 1.5.
+Run 53, the clean rebuild with the release bars, is given in section
+Release 1.6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.25 GHz (800.0 ps) at SS | setup slack +12.5 ps (func, SS); ECO room of 5 ps held | 47 |
-| Hold, SS and FF | no negative slack | +13.2 ps (FF), +31.7 ps (SS); ECO room of 5 ps held | 47 |
-| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,442 ps (SS), hold +13.2 ps (FF) | 47 |
-| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints, which equal the block's but for the period; sdc check passes | 47 |
-| Port budgets | as the block, in ps | sdc, clocks and slack checks pass; port skew 20.6 ps | 47 |
-| Throughput | 11,000 cycles per block; the grade's own budget 9,640 + R + W | 9,907 cycles at the latency maxima (test=workload_1g25) | 47 |
-| Cells | at most 106,000 | 51,430 placed with 846 spares, 43,252 synthesized | 47 |
-| Spare cells | islands for metal-only changes, within reach of every logic cell | 47 islands of 18 cells, 1.37% of the cell area, reach 21.8 um (bound 30 um) | 47 |
-| Scan | 12 chains within 5% | 12 chains of 615 or 616, spares outside, shift simulation passes | 47 |
-| Clock gating | throughout | 6,939 of 7,381 functional flops (94.0%) gated, 92.8% with the 94 spare flops | 47 |
-| Outline | the block's, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.38%; pins, pin order and outline equal to the block's release 1.1; abstract equal to the block's but for its name lines | 47 |
-| Vt mix | SLVT at most 25% of cells | 4.5% SLVT, 11.9% LVT, 83.6% RVT | 47 |
-| Power | at most 44.0 mW at SS on the workload | 43.72 mW (31.86 mW in the macros with their added figures) | 47 |
-| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 47 |
-| Static IR drop | 3% per rail at SS | 1.72% (10.8 mV) on VSS, 1.37% on VDD | 47 |
-| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 34.0 / 253.4 ps (room 38 ps), clk_ring 9.5 / 150.1 ps | 47 |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 47 |
-| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 planted faults caught | 47 |
+| Core clock | 1.25 GHz (800.0 ps) at SS | setup slack +13.4 ps (func, SS); ECO room of 5 ps held | 52 |
+| Hold, SS and FF | no negative slack | +12.6 ps (FF), +31.0 ps (SS); ECO room of 5 ps held | 52 |
+| Ring clock and shift mode | 100 MHz, asynchronous | shift mode setup +4,433 ps (SS), hold +12.6 ps (FF) | 52 |
+| Uncertainty, derates | 27/300 ps setup, 8 ps hold, 5% OCV | in the constraints, which equal the block's but for the period; sdc check passes | 52 |
+| Port budgets | as the block, in ps | sdc, clocks and slack checks pass; port skew 13.8 ps | 52 |
+| Throughput | 11,000 cycles per block; the grade's own budget 9,640 + R + W | 9,907 cycles at the latency maxima (test=workload_1g25) | 52 |
+| Cells | at most 106,000 | 51,449 placed with 846 spares, 43,241 synthesized | 52 |
+| Spare cells | islands for metal-only changes, within reach of every logic cell | 47 islands of 18 cells, 1.37% of the cell area, reach 22.7 um (bound 30 um) | 52 |
+| Scan | 12 chains within 5% | 12 chains of 618 or 619, spares outside, shift simulation passes | 52 |
+| Clock gating | throughout | 6,984 of 7,426 functional flops (94.0%) gated, 92.9% with the 94 spare flops | 52 |
+| Outline | the block's, frozen at 19,132 um2 | 174.96 x 109.35 um (19,131.9 um2), 1.6000:1, 46.44%; pins, pin order and outline equal to the block's release 1.1; abstract equal to the block's but for its name lines | 52 |
+| Vt mix | SLVT at most 25% of cells | 3.9% SLVT, 12.9% LVT, 83.2% RVT | 52 |
+| Power | at most 44.0 mW at SS on the workload | 43.85 mW (31.87 mW in the macros with their added figures) | 52 |
+| Layers | signals M1 to M7, M8/M9 power only | signals M2 to M7, M8/M9 VDD and VSS only | 52 |
+| Static IR drop | 3% per rail at SS | 1.72% (10.8 mV) on VSS, 1.37% on VDD | 52 |
+| Clock trees | skew 40 ps, insertion 300 ps at SS | clk_core 35.7 / 264.4 ps (room 38 ps), clk_ring 4.7 / 152.7 ps | 52 |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC markers outside stock rules, LVS passes | 52 |
+| Function | bit-exact against the model | 8 bench runs pass on RTL and netlists; coverage 99.7% lines, 99.2% branches; mutants 93% / 95%; 14 of 14 planted faults caught | 52 |
 
 The grade's functional constraints must equal the block's in every line but
 the title and the period, which CI checks, and its hand-off compares its
@@ -253,12 +258,73 @@ removed, resized or moved and 17 nets rerouted, and run 44 repeated every
 checksum of run 43. The release-bar sign-offs, the run record and the
 integration notes of the change were not made.
 
-Release 1.5 laid the three levels out again, so the change lists and the
-base checksums in eco/release_1.4 no longer match any layout that make
-builds. The Makefile no longer includes eco/eco.mk, and neither
+Releases 1.5 and 1.6 laid the three levels out again, so the change lists
+and the base checksums in eco/release_1.4 no longer match any layout that
+make builds. The Makefile no longer includes eco/eco.mk, and neither
 `make signoff` nor CI runs the ECO. Its files stay in eco/ and run at
 commit bbe8438. `make drill` is retired; its change became the block's
 change list, and its record stays in runs/.
+
+## Release 1.6
+
+Version 1.6 lays out the block, the derivative and the grade again with one
+change of the RTL. The sequencer checked ENABLE and loaded its working copy
+of the registers only at the block boundary. A block requested again after
+a failed delivery, or the first block after a core reset whose discard
+outlasted the startup commit, therefore used an older snapshot and was
+requested whatever ENABLE had become. Every request now waits in one state
+for ENABLE and an idle tap, takes the working copy there, 3 cycles before
+tap_req, and a failed delivery returns to that state (interface
+specification, sections 4.2 and 4.3, and design specification, section 11).
+The history restart is decided once a block's delivery is taken, against
+the previous block taken, whose copy 45 gated registers hold (design
+specification, section 8.4). New cases of the runs protocol and resets
+write OFFSET or clear ENABLE during a failed delivery and during the discard
+after a core reset. On release 1.5's RTL they fail on a table of the old
+OFFSET and on a tap_req in a quiet window.
+
+The block's die was sized from the synthesized cell area, which the new
+registers raise to 6,134 um2, and its first layout of the change came out
+one row and eight sites larger than the frozen outline (run 51). A level
+settings file now holds the block's die at 174.96 x 109.35 um, as the
+grade's does.
+
+The table below compares the levels with release 1.5 (run 52 against run
+47).
+
+| Figure | cd_tracker | cd_tracker_x4 | cd_tracker_1g25 |
+|---|---|---|---|
+| Power at SS (goal) | 39.38 to 39.29 mW (39.5) | 53.49 to 53.46 mW (54.1) | 43.72 to 43.85 mW (44.0) |
+| Setup at SS | +15.2 to +13.5 ps | +13.3 to +13.0 ps | +12.5 to +13.4 ps |
+| Hold at FF | +12.4 to +13.4 ps | +13.0 to +11.6 ps | +13.2 to +12.6 ps |
+| clk_core skew / insertion | 30.6 / 247.9 to 33.9 / 252.8 ps | 34.3 / 264.6 to 35.4 / 268.3 ps | 34.0 / 253.4 to 35.7 / 264.4 ps |
+| Registers | 7,381 to 7,426 | 9,089 to 9,134 | 7,381 to 7,426 |
+| Placed cells | 50,291 to 51,168 | 68,813 to 67,899 | 51,430 to 51,449 |
+| Static IR drop, worst rail | 1.55% to 1.56% | 1.92% to 1.92% | 1.72% to 1.72% |
+
+Release 1.6's views are committed under `views/`, and their checksums are
+in the integration notes, section 15. The abstracts are release 1.4's. In
+the block, chain 0 now begins on clk_core, so the chains that begin on
+clk_ring are those of scan_in[1] to scan_in[6].
+
+Run 53 is one `make signoff SIGNOFF_FLAGS=--release` of commit 61e0a71 on
+a clean clone with an empty build folder and the locked limits beside it,
+which runs the levels in turn. In 1 h 49 min on 15 cores, with CI (run 54)
+beside it for its first 20 minutes, it rebuilt the three levels to GDS,
+wrote every checksum of run 52 again, ran the release bars with nothing
+open, and every own check passed:
+
+    SIGNOFF PASS cd_tracker: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cd_tracker_x4: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS cd_tracker_1g25: 32 passed; not applicable: antenna, levels
+
+with lock, rebuilt, frozen, faults (14, 16 and 14 of them) and record
+passed at each level. Nothing stands in signoff/pending. The disk in use
+rose by at most 40 GiB during the run. CI (run 54), `.ci/run` of the same
+commit from a clean clone, passed in 20 min 29 s. Release 1.6 is commit
+61e0a71, and the release to integrate. The later commits add only
+documents and run records. The integration notes, section 15, list what a
+top changes to take it.
 
 ## Release 1.5
 
@@ -294,8 +360,8 @@ The table below compares the levels with release 1.4 (run 47 against runs
 | Placed cells | 50,446 to 50,291 | 68,337 to 68,813 | 51,269 to 51,430 |
 | Static IR drop, worst rail | 1.56% to 1.55% | 1.92% to 1.92% | 1.72% to 1.72% |
 
-Release 1.5's views are committed under `views/`, and their checksums are
-in the integration notes, section 15. The abstracts are release 1.4's.
+Release 1.5's views were those of commit d9c18fe, and its abstracts were
+release 1.4's.
 Run 48 rebuilt each level from an empty build folder in a clean clone of
 its own, beside the locked limits, with
 `make signoff-level LEVEL=L SIGNOFF_FLAGS=--release`, the three side by
@@ -312,9 +378,8 @@ check:
 with lock, rebuilt, frozen, faults (14, 16 and 14 of them) and record
 passed at each level. Nothing stands in signoff/pending. One `make signoff`
 of a single commit, which runs the levels in turn, was not made. CI (run
-49) passed in 22 min 16 s. Release 1.5 is the commit that adds this section,
-and the release to integrate; the integration notes, section 15, list what a
-top changes to take it.
+49) passed in 22 min 16 s. Release 1.5 is commit d9c18fe. Release 1.6
+replaces it.
 
 ## Release 1.4
 
@@ -323,7 +388,7 @@ of release 1.3, whose RTL, flow results, views and figures are unchanged.
 The grade's RTL, outline, pins, macro placement, grid and spare islands are
 those of run 36, and its abstract and models are committed under `views/`.
 Nothing stood in signoff/pending. Its status tables were those of runs 29
-and 39; the tables above are release 1.5's. `make signoff` covers all three levels, and
+and 39; the tables above are release 1.6's. `make signoff` covers all three levels, and
 `make drill` the metal-only change on the block's build. Release 1.4 is
 commit 62e97b7. The later commits add only run records and documents.
 
