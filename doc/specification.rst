@@ -328,13 +328,20 @@ zeros. An entry is counted only once it has been written after the restart.
 ------------------
 
 With the reset values of the registers, the reference model settles (the mean
-error of every later 32-block window within 6 units) by block 45 from residuals
-of up to 300 units either way for a QPSK signal at 2 samples per symbol with a
-raised-cosine spectrum of roll-off 0.2, the channel of the model checks. A signal that fills the band, such as QPSK at 1
-sample per symbol, keeps the curvature sum at zero or below, so every step is
-the full STEP_LIMIT of 256 units, four times the trial offset, and the loop
-runs away from a residual of 80 units. With STEP_LIMIT at 16 the same signal
-settles from residuals of up to 120 units.
+error of every later 32-block window within 6 units) from residuals of up to 300
+units either way for a QPSK signal at 2 samples per symbol with a raised-cosine
+spectrum of roll-off 0.2, the channel of the model checks. Of 4,160 runs from
+100, 200, 250 and 300 units either way, each with 520 channel seeds, 97.7%
+settled by block 45 and every run by block 80, the latest at block 74. The 16
+runs that settled after block 56 are those of two channel seeds at all eight
+residuals. Their noise holds the error 10 or 11 units off zero for longer than
+a window after the loop has first converged.
+
+A signal that fills the band, such as QPSK at 1 sample per symbol, keeps the
+curvature sum at zero or below, so every step is the full STEP_LIMIT of 256
+units, four times the trial offset, and the loop runs away from a residual of
+80 units. With STEP_LIMIT at 16 the same signal settles from residuals of up
+to 120 units.
 
 9 Block sequence and cycle budget
 =================================

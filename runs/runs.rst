@@ -97,6 +97,8 @@ Run   Commit   Stage reached          WNS (ps)  TNS (ps)  Hold (ps) Overflow   D
                three levels, release  +13.0,              +11.6,    tracks            9,800,
                bars, signed off       +13.4               +12.6                       7,404
 54    61e0a71  CI                     -         -         -         -          -      -
+55    04aa5ba  Reference model, 4,160 -         -         -         -          -      -
+               closed-loop runs
 ===== ======== ====================== ========= ========= ========= ========== ====== ===============
 
 Run 1 gives the synthesis estimate of slack at four and two butterflies.
@@ -192,3 +194,6 @@ three levels out again and share one record. Run 52 gives the block's
 figures first, then the derivative's and the grade's, and run 53 repeats
 them. Run 54 is CI.
 
+Run 55 repeats the settling runs of run 50 with 520 channel seeds at each of
+eight residuals, and gives the settling figures of the design specification,
+section 8.5, in place of run 50's.
